@@ -1,0 +1,7 @@
+module mlsd_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+endmodule

@@ -1,0 +1,9 @@
+module mlsd_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+endmodule

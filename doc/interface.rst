@@ -95,7 +95,7 @@ Register map
 offset name       type  reset   fields
 ====== ========== ===== ======= ==============================================
 0x000  ID         RO    see     31:16 0x4D4C, 15:8 NUM_EVENTS, 7:0 engines (10)
-0x004  STATUS     RO    0x4     0 COMMIT pending, 1 IDLE or CLEAR pending,
+0x004  STATUS     RO    see     0 COMMIT pending, 1 IDLE or CLEAR pending,
                                 2 clk domain out of reset (synchronized)
 0x008  COMMIT     WO    --      0 write 1 to commit TAP, CLIP and EVENT
 0x010  TAP        RW    0x20    5:0 tap k (a = k/64)

@@ -79,7 +79,7 @@ and between 2 and 3 flip the LSB.
 The channel is y = L (x + a x') with x' the previous symbol, L = 16 sample
 LSBs and a = k/64, where k is the 6-bit tap (0 to 63) set over APB. The
 noiseless sample therefore lies within +/- 16 x (3 + 3 x 63/64) = +/- 95.25.
-Expected values are kept in quarter LSBs, so that they are integers:
+Expected values are kept in quarter LSBs, so that they are integers::
 
     S(p, v) = 64 x + k x'        with x = 2v - 3 and x' = 2p - 3
 
@@ -129,13 +129,13 @@ Branch metric
 ~~~~~~~~~~~~~
 
 For window symbol u with sample y, the metric of the branch from state p to
-state v is
+state v is::
 
     BM(p, v) = floor((S(p, v)^2 - 8 y S(p, v)) / 256)
 
 This is 16 (y - S/4)^2 - 16 y^2 scaled by 1/256; the y^2 term is common to
 all branches and is dropped. floor is rounding toward minus infinity (an
-arithmetic shift right by 8). With y in -128 to 127 and |S| at most 381,
+arithmetic shift right by 8). With y in -128 to 127 and the magnitude of S at most 381,
 BM lies in -957 to 2091 and fits a 13-bit signed number.
 
 Add-compare-select
@@ -143,7 +143,7 @@ Add-compare-select
 
 Path metrics are 14-bit unsigned numbers taken modulo 2^14. At window symbol
 0 every path metric is taken as 0 (the four states start equal), which loads
-the new sub-block without a clear cycle. At each symbol u:
+the new sub-block without a clear cycle. At each symbol u::
 
     cand(p, v) = (PM(p) + BM(p, v)) mod 2^14
     PM'(v)     = cand(p*, v)
@@ -159,7 +159,7 @@ Survivors and decisions
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Each state keeps a register-exchange survivor of the 16 level indices before
-it, most recent first. At each symbol u:
+it, most recent first. At each symbol u::
 
     surv'(v) = [p*] followed by the first 15 entries of surv(p*)
 
@@ -178,7 +178,7 @@ Residuals
 
 For every symbol m of the stream with sample y and decided index v
 (x = 2v - 3), and with x' the decided value of symbol m - 1 (0 for the first
-symbol of the stream), the residual in quarter LSBs and its tap product are
+symbol of the stream), the residual in quarter LSBs and its tap product are::
 
     R(m)  = 4 y - 64 x - k x'
     KR(m) = k R(m)
@@ -198,7 +198,7 @@ is in the stream, and every changed index stays within 0 to 3.
 The event changes the expected signal at symbol n + j, j = 0 to 4, by
 sigma (128 eps(j) + 2 k eps(j - 1)) quarter LSBs, with eps(-1) = eps(4) = 0.
 The increase of the squared error, in sixteenths of an LSB squared, is
-D - 2 sigma C, with
+D - 2 sigma C, with::
 
     P = sum over j = 0..3 of eps(j) R(n + j)
     Q = sum over j = 0..3 of eps(j) KR(n + j + 1)
@@ -215,7 +215,7 @@ legality test, because at the inner levels the two signs flip different bits.
 Reliability
 ~~~~~~~~~~~
 
-A candidate's rating is
+A candidate's rating is::
 
     rel(inc) = min(15, max(0, inc) >> (8 + CLIP))
 
@@ -304,7 +304,7 @@ reset, so the synchronous reset reaches every gated register.
 A clk reset alone clears every stream, sub-block, engine, decision and counter
 in flight; the samples in the SRAMs are left but never read again. The pclk
 registers keep their values, a configuration transfer in flight completes
-after the reset, and the pclk domain then re-sends both channels. Until the
+after the reset, and the pclk domain then re-sends both channels (the last committed set and the IDLE register). Until the
 re-sent configuration is applied, the clk domain runs with the default
 configuration, and it applies the re-sent one at a sub-block boundary like any
 other change.
@@ -471,6 +471,288 @@ From a beat at the input to the same beat at the output the latency depends
 only on the beat's place in its sub-block and on the slot phase at which the
 sub-block's window completes. The exact figures, as measured on the RTL by the
 testbench, are in the interface specification.
+
+Ring and dispatch margins
+-------------------------
+
+This section shows why the ring sizes, bank maps, read schedule and dispatch
+rules above are safe. We use the following terms for one sub-block:
+
+========= ================================================================
+term      meaning
+========= ================================================================
+r         cycle in which the sub-block becomes ready (its last window
+          beat is written, or its stream ends)
+t0        cycle of its dispatch command, always at slot phase 0
+e         index of its engine, 0 to 9
+q         t0 - r, the slot wait
+========= ================================================================
+
+The dispatcher takes the sub-block at the first slot phase 14 after r and
+commands it two cycles later, so q is at most 18 cycles when the queue is
+empty ahead of it. Every entry ahead of it in the queue adds 16 cycles.
+
+Sample ring live window
+~~~~~~~~~~~~~~~~~~~~~~~
+
+We size the sample ring with the bounding-window method of "Mapping
+Multi-Dimensional Signals into Hierarchical Memory Organizations"
+(Sections 1 to 3). The array is the sample stream, indexed by ring position.
+A beat is live from its write until the last read of it has returned. For
+each index of the ring address we need the largest distance between two
+beats that are live at the same time, and the modulus of that index must be
+larger than that distance.
+
+Take a beat b and the last sub-block that reads it, where b sits in pair j of
+that sub-block's window. We count the beats written after b while b is live:
+
+- From the write of b to r, at most 19 - 2j beats are written, because b is
+  window beat 2j or 2j + 1 and the window ends at beat 19.
+- From r to the return of the read, at most q + 16j + e + 3 beats are
+  written, because pair j is requested in cycle t0 + 16j + e + 1 and returns
+  two cycles later, and at most one beat is written a cycle.
+
+That is 22 + q + e + 14j beats, or at most 31 + q + 14j with e at most 9. It
+is largest for the lead-out pair (j = 9), at 157 + q. The window is one more
+than that:
+
+============================================= ====== ============= ========
+case                                          q      newer beats   window
+============================================= ====== ============= ========
+queue empty ahead (a full-rate stream)        18     175           176
+one entry ahead (the stream after a release)  34     191           192
+three entries ahead (full queue, not reached) 66     223           224
+============================================= ====== ============= ========
+
+The dispatch queue section shows that at most one entry is ever ahead, so the
+live window is at most 192 beats.
+
+Example. A stream starts at position 0 at full rate, so beat i is written in
+cycle i. Sub-block 0 is ready at r = 17, when beat 17 is written. If the next
+slot phase 14 is cycle 30, its command comes at t0 = 32 (q = 15). Engine 0
+requests the lead-out pair (beats 16 and 17) in cycle 32 + 144 + 1 = 177, and
+the data returns in cycle 179. Sub-block 1 read beat 16 long before, in its
+pair 1 at cycle 66, so beat 16 is live until cycle 179, when positions 16 to
+179 are written. The live window at that moment is 164 beats, which is what
+the count gives for e = 0 and q = 15 (163 newer beats).
+
+The terms above count beats written, not cycles, so gapped input only makes
+the window smaller. A gap delays r, but once the command is given the reads
+follow t0 and not the input, so a gap adds no beats to the count.
+
+At a stream end the missing window beats are not read, so they are not live.
+The next stream starts at the next multiple of 16, so up to 15 positions are
+skipped, and its first beat is written no sooner than the cycle after the
+release. For a sub-block released at the stream end, the count of newer
+positions therefore gains at most the 15 skipped positions and loses at
+least the one window beat that is missing. The first released sub-block has
+an empty queue ahead of it (q of at most 18), so its window is at most
+15 + 18 + 144 + 9 + 3 + 1 = 190 beats, and the second holds at most two
+pairs. Both stay under the 192 of the table.
+
+The ring address is (row, bank), with row = position bits 8:3 and bank =
+position bits 2:0. The live beats are a run of at most 192 consecutive
+positions, so the bank index takes all 8 values (window 8) and the row index
+spans at most 192 / 8 + 1 = 25 rows (window 25). The ring has 64 rows of 8
+banks, so no two live beats share a word. The margin is 320 positions, or 20
+sub-blocks. A write and a read of one word in one cycle would need two live
+beats 512 positions apart, so they cannot meet. Note also that the first read
+of any beat comes at least three cycles after its write, because each pair
+is requested at t0 + 1 or later.
+
+Decision ring live window
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Core beat j of a sub-block dispatched at t0 has the following events in its
+slot. The reader's data returns two cycles after its request.
+
+=============================== ===========================================
+event                           cycle
+=============================== ===========================================
+sample copy written             t0 + 16p + e + 3, with p = floor(j / 2) + 1,
+                                so t0 + 19 at the earliest
+decision record emitted         t0 + 64 + 8j
+decision record written         by t0 + 72 + 8j
+reader request                  t0 + 192 + j
+last read returns               t0 + 194 + j
+=============================== ===========================================
+
+Sub-blocks that follow each other in dispatch order have consecutive bases.
+Within a stream this is plain. At a stream end, the new stream starts at the
+first multiple of 16 after the old stream's last beat, which is the base
+after that of the old stream's last sub-block. So the slots of the m-th
+sub-block after d lie 16m above those of d, modulo 256.
+
+We apply the same bounding-window method to the slot index. When slot j of
+sub-block d is read (t0 + 194 + j), all earlier slots have already been
+read, because the reader goes in stream order. A sub-block d + m has written
+a slot by then only if its own t0 + 19 is not later. Dispatches are at least
+16 cycles apart, so 16m is at most 175 + j, which gives m of at most 11. The
+sub-block d + 11 is dispatched 176 cycles or more after d and has written at
+most its pair 1 (core beats 0 and 1) by then. The live slots run from 16 x
+base + j to at most 16 x (base + 11) + 1, a window of at most 178 - j slots,
+against 256 in the ring.
+
+Every time in this count is taken from a t0, so gaps, the slot wait and the
+stream-end release change nothing in it. They only move dispatches further
+apart, which shortens the window.
+
+Example. At full rate let t0 = 0 for sub-block d with base 0 and engine 0,
+and one dispatch every 16 cycles after it. Slot 0 is requested at cycle 192
+and returns at 194. Sub-block d + 10 (t0 = 160, engine 0 again) has copied
+its pair 1 by cycle 179, into slots 160 and 161. Its pair 2 and all of
+sub-block d + 11 come after cycle 194, so the live slots are 0 to 161, a
+window of 162.
+
+No slot is read before it is written. The last sample copy of a sub-block is
+written by t0 + 140 and its last decision record (j = 15) by t0 + 192, while
+the reader requests beat j at t0 + 192 + j. For record j the margin is
+120 - 7j cycles, at least 15. No slot is read after it is reused. The next
+writer of a slot is the sub-block sixteen dispatches later, whose first copy
+comes at t0 + 256 + 19 or later, 66 cycles after the last read of the slot.
+
+Decision banks and lanes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each t0 is at slot phase 0, so the engines emit their records at slot
+phases 0 and 8. All records of one such cycle form a batch. An engine emits
+from t0 + 64 to t0 + 184, a span of 121 cycles, and dispatches are at least
+16 cycles apart, so a batch holds at most eight records.
+
+At sustained load a batch comes from eight consecutive sub-blocks. Sub-block
+d + 1 is dispatched 16 cycles after d and emits record j - 2 while d emits
+record j, so its slot is 16 + j - 2 = 14 above that of d. Adding 14 flips
+slot bit 1 and keeps bit 0, so neighbouring records alternate between
+decision banks 4 and 5, four records in each. Each bank takes one write a
+cycle, so the batch is written in four cycles, half the batch interval. The
+sample banks (slot bits 1:0) of neighbours also differ, by 2.
+
+Example. The batch in which sub-block d emits record 15 holds the slots 15,
+29, 43, 57, 71, 85, 99 and 113 of sub-blocks d to d + 7. Their slot bit 1 is
+1, 0, 1, 0, 1, 0, 1, 0, so they go to banks 5, 4, 5, 4, 5, 4, 5, 4.
+
+When dispatches are further apart, for example around a stream end, two
+neighbours can fall into one bank. Then that bank takes its records in turn,
+and a batch still fits in the eight cycles before the next.
+
+A decision word holds the two slots that differ only in bit 3, which are
+core beats j and j + 8 of one sub-block. For j from 0 to 7 the later record
+is written by t0 + 136 + 8j, and the reader requests the word first at
+t0 + 192 + j, at least 7 cycles later. The word is written next by the
+sub-block sixteen dispatches later. So a read and a write do not meet on a
+decision word. With lanes chosen by slot bit 7, as in the earlier version,
+the two slots of a word would be sub-blocks s and s + 8. At full rate s + 8 is
+dispatched 128 cycles after s and emits record 0 in cycle t0 + 192, the
+cycle in which the reader requests beat 0 of s from the same word, so the
+two accesses would be at most one writer cycle apart.
+
+The two sample copies of one cycle come from the two beats of one pair,
+which sit in adjacent slots and therefore in different sample banks.
+
+Read schedule
+~~~~~~~~~~~~~
+
+Engine e requests pair j in cycle t0 + 16j + e + 1. Because t0 is at slot
+phase 0, engine e requests only at slot phase e + 1, and no other engine uses
+that phase. Phases 11 to 15 and 0 carry no request. A pair holds window
+beats 2j and 2j + 1, which are adjacent positions and so in different banks.
+Each bus carries one beat of the pair, so in any cycle the two buses serve
+one engine from two banks and do not conflict. The ring writer adds at most
+one write a cycle, which a 1R1W bank takes beside its read.
+
+Ten engines each read ten pairs in 160 cycles, so the buses carry 100 pairs
+in 160 cycles, 1.25 beats a cycle, and use 10 of the 16 phases. Pair j
+returns by t0 + 16j + 12 and is first used at t0 + 16 + 16j, at least four
+cycles later. Pair j + 1 returns while pair j is still in use, which is why
+each engine holds two pairs.
+
+Dispatch and the clock gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An earlier version of the design dispatched a sub-block a fixed time after
+its window was written. The beat that completed the window reached the idle unit in the
+cycle of the dispatch, so the engine's gate opened one cycle too late and
+the command was lost. With the slot grid the dispatcher decides two cycles
+ahead, whatever the cycle in which the window completed:
+
+=========== ===============================================================
+slot phase  step
+=========== ===============================================================
+14          the head of the queue is taken for the next engine in turn,
+            and that engine's gate enable rises
+15          the engine's gate is open
+0           the command and the descriptor are presented, and the engine
+            takes the command at the end of this cycle
+=========== ===============================================================
+
+Each engine is commanded only at phase 0 and at most once in ten slots, so
+the 160-cycle cadence is kept. The price is the slot wait q, up to 18
+cycles, which is the same for all sub-blocks of a stream without gaps.
+
+The gate stays open until the engine's last record has left at t0 + 184.
+The next command to the same engine comes at t0 + 160 or later and is
+scheduled two cycles before it, so back-to-back sub-blocks keep the gate
+open, and a later one reopens it in time whatever phase of closing the gate
+had reached. The event stage's gate opens while a descriptor is in the
+decision buffer, which is 192 cycles before its first beat.
+
+Dispatch queue and the minimum timeout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Within a stream a sub-block becomes ready at most once every 16 beats. At a
+stream end the waiting windows are released at once. There are at most two:
+when the last beat is beat 16s + 16, sub-block s still waits for beat
+16s + 17 and sub-block s + 1 holds its single core beat.
+
+A stream of n beats has ceil(n / 16) sub-blocks and, with the next stream
+right after the timeout, takes n + T cycles. One dispatch a slot keeps up in
+the long run when 16 x ceil(n / 16) is at most n + T. The worst length is
+n = 16k + 1, with k + 1 sub-blocks in 16k + 1 + T cycles, which needs T of at
+least 15. For example, one-beat streams with T = 14 give one sub-block every
+15 cycles against one slot every 16, so the queue gains an entry every 240
+cycles until it overflows.
+
+The minimum of 32 gives a bound stream by stream, not only in the long run.
+We follow the queue from reset, when it is empty:
+
+- The release adds at most two entries, and the first is taken at the next
+  phase 14.
+- The next stream's sub-block 0 is ready no sooner than 18 cycles after the
+  release (its beat 17), so a take comes between them. From then on at most
+  one entry arrives each slot and one is taken, so the queue holds at most
+  two entries, and one entry is ahead of each new sub-block until the next
+  stream end.
+- The last sub-block of that stream to become ready in the ordinary way did
+  so at or before the stream's last beat, so the next release comes at least
+  32 cycles after it. Any 32 cycles hold two phase-14 takes, so the queue is
+  empty again before that release.
+
+So the queue holds at most two entries, and the four entries leave two
+spare. A stream too short to have an ordinary ready sub-block is covered by
+the same count, because its release comes at least 33 cycles after the one
+before. A sub-block waits at most 34 cycles from ready to command, which is
+the figure used for the sample ring above. An assertion checks that the
+queue never overflows.
+
+Case B1 of the design review shows what the queue and the grid prevent.
+Without them, the two released windows and a new full-rate stream right behind them
+need eleven sub-blocks within 160 cycles, one more than there are engines.
+With them, the second released window and each sub-block of the new stream
+wait one slot longer, and the engines stay at one dispatch a slot.
+
+Reset lengths
+~~~~~~~~~~~~~
+
+A clk reset needs only a few edges to reach all flops. The synchronizer
+asserts at once, the gate enable flops force the root clock gates open at
+the next edge, and one more edge resets each gated register. We set the
+minimum to one slot, 16 cycles, to leave margin over that. At both clk rates 16 cycles are also
+longer than 15 ns (16 x 0.941 ns = 15.06 ns), so a reset timed in clk cycles
+meets the pclk rule as well when pclk runs at 200 MHz.
+
+For presetn, one pclk edge in reset is enough for the synchronous reset of
+all pclk flops, because the synchronizer asserts at once. The three cycles
+leave margin over that and match the three pclk cycles that rst_n needs.
 
 Sizes, floorplan and clocking
 -----------------------------

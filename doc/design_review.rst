@@ -1,0 +1,299 @@
+MLSD design review
+==================
+
+The plan of the MLSD was reviewed before design work by working concrete
+cases through it: traffic patterns, resets, mode changes, area against the
+floorplan, and timing and power budgets at each corner. Every fault that a
+case could show is listed here with its severity, the fix as built (the
+specification gives the detail) and the test or run that covers it. The
+cases found by the same kind of reading of the built design follow, and the
+last table lists where the built design departs from the plan, with the case
+behind each change.
+
+Testbench runs are named by their plusarg (``+test=events``). Flow runs are
+named by stage, and their records are in ``runs/``.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - 
+     - Failing case
+     - Severity
+     - Fix as built, or reason for none
+     - Covered by
+   * - R1
+     - An event that starts at symbol 4 to 7 of beat B reaches into beat
+       B + 1, through its later steps or through the aD tail. A stage that
+       holds only B - 1 and B sees half the correlation and rates such an
+       event 3.4 where the true increment is 1.8.
+     - high
+     - The event stage holds beats B - 1, B and B + 1 and rates the events
+       that start in B once B + 1 has arrived, or at once when B is the last
+       beat of its stream.
+     - ``+test=events`` (events at positions 4 to 7 and across sub-block
+       boundaries, bit-exact against the model)
+   * - R2
+     - A symbol at level index 1 with residual +0.9 and event [+1] has two
+       legal candidates. Stepping up rates 1.4 and flips the MSB, stepping
+       down rates 8.6 and flips the LSB. Keeping only the better sign leaves
+       the LSB at 15. This hits every symbol at an inner level.
+     - high
+     - Both D - 2C and D + 2C are kept for every event and start, each with
+       its own legality test, and each is routed to the bit that its step
+       flips.
+     - ``+test=events`` (inner-level symbols with both signs legal) and the
+       mutants of the sign-off bench
+   * - R3
+     - At full load the eight writing engines finish records together at
+       slots 14 apart, all of one parity, so a bank chosen by slot bit 0
+       takes every record of a batch. With four adjacent slots in one word,
+       the reader at slot 16u + 11 meets the write of slot 16u + 15 on the
+       same word.
+     - medium
+     - Decision bank 4 + slot bit 1, so neighbouring records alternate banks
+       and two retire a cycle. Lanes are chosen by slot bit 3, not bit 7 as
+       first fixed (see design changes).
+     - Word assertion in the RAM wrapper, in ``+test=workload`` and
+       ``+test=gaps``
+   * - R4
+     - A tap or event-list change loaded at dispatch reaches the event stage
+       about ten sub-blocks early. About 1,200 symbols decided with the old
+       tap are rated with the new one, and a new event list is used before
+       its D is recomputed.
+     - high
+     - Every sub-block carries a one-bit configuration tag from dispatch to
+       the event stage, which uses the set of the sub-block that holds an
+       event's start symbol. The next commit waits until the first beat of
+       the new tag has left.
+     - ``+test=config_change``
+   * - R5
+     - The lead-in of sub-block 0 is ring positions 510 and 511, never
+       written since reset. The netlist output then depends on the SRAMs'
+       start state, and after a clk reset in mid-traffic the lead-in is the
+       old stream.
+     - medium
+     - A stream starts at the first valid beat after reset or a stream end,
+       at the next multiple of 16 in the ring. Samples before it read as
+       zero and no candidate starts before its first symbol.
+     - ``+test=clk_reset``, ``+test=both_resets``, on RTL and on the
+       netlists in sign-off
+   * - R6
+     - A burst of 16N beats followed by silence leaves sub-block N - 1
+       waiting for two lead-out beats and the event stage waiting for one
+       more beat, so 17 beats never reach the FEC.
+     - high
+     - A stream ends after ``IDLE.TIMEOUT`` cycles without a valid beat
+       (default 64, at least 32). Missing beats read as zero, waiting
+       windows are released and the event stage drains.
+     - ``+test=stream_end``
+   * - R7
+     - With the engine gates closed, the beat that completes a window
+       reaches the idle unit in the cycle of the dispatch, so the first
+       gated edge comes a cycle after the command and the command is lost.
+       Holding the command a cycle instead loses a cycle every 160.
+     - high
+     - Dispatch on the 16-cycle slot grid. The engine is chosen and its gate
+       opened at slot phase 14, and the command follows at phase 0.
+     - ``+test=idle`` (valid resuming at every phase of the gate closing)
+       and the assertion that no command meets a closed gate
+   * - R8
+     - Idle enable set on a lane that has had no traffic since power-up is
+       loaded at a sub-block boundary, which never comes, so the gates stay
+       open in idle.
+     - medium
+     - Idle enable, timeout and counter clear travel on their own handshake
+       and apply as soon as it arrives.
+     - ``+test=idle`` (idle enable set with no traffic) and the idle power
+       script on the workload run
+   * - R9
+     - With equal thirds, the east holds 20,000 cells and six macros at 63%
+       of its free area and the middle 59%, against 31% in the west. At 52%
+       the east and middle need 77 and 70 um beside the 63 um of the west,
+       210 um against 185 um.
+     - high
+     - Region widths come from each unit's synthesized area, and four
+       engines sit in the west band between the sample rows. The CI
+       floorplan check holds each region's density.
+     - First placement run (utilization by region)
+   * - R10
+     - A 50 ps SRAM clock lead at SS is about 31 ps at FF, against 50 ps of
+       macro hold and 8 ps of uncertainty. A writer flop whose clock parts
+       from the bank's near the root has -10 ps of hold slack, so up to
+       2,000 macro inputs would need delay cells.
+     - high
+     - The macro clock pins are tapped about 80 ps ahead at SS (about 50 ps
+       at FF), and each bank's inputs come from registers placed beside it.
+     - First clock-tree run (macro-pin hold at FF and hold-buffer count)
+   * - R11
+     - One feed point per bump at a 50 um pitch overstates the static drop.
+       The SRAMs alone are about 1 W/mm2 and the block near 2 W/mm2, so it
+       would read 3.3% to 3.9% against the 3% limit.
+     - medium
+     - Each bump is modelled as the points of the M9 straps under its 16 um
+       pad, one bump per rail every 50 um with a row over each bank row, and
+       two M5 straps cross every macro.
+     - First signoff run (IR check)
+   * - R12
+     - Counted at 12-bit metrics one engine is about 4,700 cells, so ten
+       engines are 47,000 to 58,000 cells against the planned 25,000, and
+       the block about 66,000 even at four events.
+     - high
+     - The engine is written for area (shared branch-metric terms, samples
+       copied from the read bus instead of a delay line). NUM_EVENTS is set
+       within 4 to 8 after synthesis, and the outline and regions follow the
+       measured scan netlist. Nothing is padded or cut.
+     - First synthesis run (cells and area by unit)
+   * - R13
+     - The locked clk setup uncertainty is 29.4 ps. An ECO SDC that takes 3%
+       of 941 ps (28.2 ps) fails the constraint check, and an SRAM input
+       flop swapped to a faster cell turns its FF hold slack of +10 to +20
+       ps negative.
+     - low
+     - The ECO keeps 29.4 ps, and never swaps a flop that drives an SRAM pin
+       without a hold check at FF in the same round.
+     - Each ECO round's signoff run
+
+Minor findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - 
+     - Failing case
+     - Severity
+     - Fix as built, or reason for none
+     - Covered by
+   * - M1
+     - The plan had test_mode open the clock gates and also made scan_en
+       their test enable, two rules for the one test input of each gate.
+     - minor
+     - ``scan_en`` is the test enable of every clock gate. ``test_mode``
+       only bypasses the reset synchronizers.
+     - Scan shift simulation through every chain
+   * - M2
+     - A 16-entry register exchange with a registered best-state select
+       emits the last core symbol's decision one step early, before it has
+       seen all 16 lead-out symbols.
+     - minor
+     - The decision for window symbol u - 16 is taken after the update at
+       symbol u, so decisions come at u = 32 to 159 and symbol 143 sees
+       symbols 144 to 159.
+     - ``+test=workload`` and ``+test=events``, bit-exact against the model
+   * - M3
+     - clk enters 92 um from the root and eleven root gates load it, so
+       insertion will be 300 to 400 ps rather than the 300 ps planned, at
+       about 7 ps more OCV.
+     - minor
+     - The insertion budget is 400 ps at SS.
+     - First clock-tree run
+   * - M4
+     - A combinational APB path from input to output has 0.35 ns with 45%
+       budgets each way.
+     - minor
+     - ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` come from flops.
+     - First signoff run (port budgets) and ``+test=apb``
+
+Review of the built design
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - 
+     - Failing case
+     - Severity
+     - Fix as built, or reason for none
+     - Covered by
+   * - B1
+     - A stream ends with two windows pending, and a new full-rate stream
+       starts right after the timeout. With dispatch a fixed time after each
+       window, eleven sub-blocks fall within 160 cycles, and the 14-cycle
+       deficit never recovers while the new stream runs.
+     - high
+     - Dispatch on the 16-cycle slot grid, one sub-block a slot, from a
+       ready queue of four entries, with a stream-end timeout of at least
+       32 cycles. The queue then never holds more than two entries.
+     - ``+test=stream_end`` (16k+1-beat streams followed at once by a new
+       stream, one-beat streams at the minimum timeout) and the queue
+       assertion
+   * - B2
+     - An engine's previous sub-block ended in +3, +3 and the next one is a
+       run of +1 at a = 56/64. The path metrics carried over favour a false
+       path, which wins through the lead-in.
+     - high
+     - All four path metrics are taken as zero at window symbol 0.
+     - ``+test=events`` (equal-metric start)
+   * - B3
+     - With no traffic, no dispatch comes, so a committed configuration is
+       never applied and STATUS stays pending.
+     - medium
+     - A committed configuration is applied at once when the block is
+       drained. Idle enable, timeout and clear have their own handshake,
+       which never waits for traffic.
+     - ``+test=apb`` and ``+test=idle`` (idle enable set with no traffic)
+   * - B4
+     - After a reset released in mid-block, every later ``in_start`` is
+       counted as a framing error and ``out_start`` is lost, because
+       framing was counted from the stream's first beat and the flag was
+       not kept.
+     - high
+     - Each sub-block carries the ``in_start`` of its beats (the start
+       mask), and framing is checked against the previous ``in_start`` of
+       the stream.
+     - ``+test=framing`` (framing errors, a reset released in mid-block)
+
+Design changes from the plan
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - 
+     - Change and the case behind it
+     - Severity
+     - As built
+     - Covered by
+   * - C1
+     - Slot-grid dispatch instead of a fixed delay after the window. A fixed
+       delay fails B1 and leaves the gate race of R7 to the delay's length.
+     - change
+     - A free-running slot counter. The head of the queue is taken at
+       phase 14 and commanded at phase 0.
+     - ``+test=stream_end``, ``+test=gaps``, ``+test=idle`` and the
+       dispatch assertions
+   * - C2
+     - Decision lanes chosen by slot bit 3 instead of bit 7. With bit 7 the
+       two slots of a word are sub-blocks s and s + 8. At full rate s + 8
+       emits record 0 in the cycle in which the reader asks for beat 0 of s
+       from the same word.
+     - change
+     - The two slots of a word are beats j and j + 8 of one sub-block, all
+       written at least 7 cycles before either is read.
+     - Word assertion in the RAM wrapper, in ``+test=workload`` and
+       ``+test=gaps``
+   * - C3
+     - Samples copied into the decision ring from the read bus, with no
+       sample delay line in the engines. The delay line cost every engine
+       area (R12) for data that already passes on the bus.
+     - change
+     - The core beats of a pair are written into the sample banks as an
+       engine fetches them.
+     - ``+test=workload`` (bit-exact) and the first synthesis run (engine
+       area)
+   * - C4
+     - Configuration store with one set per tag in the ungated clk domain,
+       instead of two sets in the event stage. The dispatcher needs the tap
+       of the new tag, and a drained apply (B3) can come while the event
+       stage's gate is closed, so one ungated store serves both.
+     - change
+     - Applying a configuration writes the set of the new tag and flips the
+       tag. The old set stays until the first beat of the new tag has left.
+     - ``+test=config_change`` and ``+test=idle``

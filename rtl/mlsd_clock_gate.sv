@@ -1,7 +1,16 @@
+// Root clock gate, one kit ICG cell
 module mlsd_clock_gate (
   input  logic clk,
   input  logic enable,
   input  logic test_enable,
   output logic gclk
 );
+
+  ICGx2_ASAP7_75t_R u_icg (
+    .GCLK (gclk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .CLK  (clk)
+  );
+
 endmodule

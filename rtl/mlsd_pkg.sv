@@ -5,7 +5,7 @@ package mlsd_pkg;
   localparam int NUM_EVENTS = 6;
 
   // Timing of the engine record output and the ordered reader
-  localparam int ENGINE_RECORD_DELAY = 64;
+  localparam int ENGINE_RECORD_DELAY = 57;
   localparam int READ_OFFSET = ENGINE_RECORD_DELAY + 128;
 
   // Stream end

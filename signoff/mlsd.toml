@@ -1,0 +1,15 @@
+# MLSD sign-off configuration; the targets are in the locked limits file
+include = "signoff/mlsd.limits.toml"
+design = "design.json"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/fakeregfile_64x64.sv"]
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement, so the RTL leaves the scan ports open"

@@ -1,0 +1,706 @@
+// Runs of mlsd_tb, one task for each +test= value
+
+  // Configuration table of tests/gen_cases.py
+  localparam int C_DEFAULT = 0;
+  localparam int C_TAP20 = 1;
+  localparam int C_TAP0 = 2;
+  localparam int C_TAP63 = 3;
+  localparam int C_TAP45 = 4;
+  localparam int C_EVENTS = 5;
+  localparam int C_CLIP = 6;
+  localparam int C_SINGLE = 7;
+  localparam int C_MINUS = 8;
+  localparam int C_TAP56 = 9;
+
+  localparam logic [31:0] IDLE_DEFAULT = 32'h0000_4000;
+
+  // Reset offsets into a transfer, which takes about six pclk cycles; not a whole pclk period,
+  // so that the steps also move across the clk phase.
+  localparam real TRANSFER_STEP_NS = 4.37;
+
+  function automatic int last_beat(int e);
+    return entry_beats[e] - 1;
+  endfunction
+
+  function automatic int slot_phase(int when);
+    return (when - rst_n_release) % 16;
+  endfunction
+
+  function automatic int tail_of(int e);
+    return output_cycle(e, last_beat(e)) - capture_cycle(e, last_beat(e));
+  endfunction
+
+  // Valid junk from the next falling edge through a clk reset and the two edges after it,
+  // which the DUT must not take, so that a stream queued behind it starts at edge 3.
+  function automatic int junk_through_reset(real phase, real length_ns);
+    return int'($floor(phase - 0.5 + length_ns / period_ns)) + 2;
+  endfunction
+
+  // Sends the first beats of stream s, then cuts it with rst_n (and presetn with both) at their minimum length.
+  task automatic cut_by_reset(input int s, input int beats, input real phase, input bit both, output int e);
+    real length = rst_n_min_ns();
+    e = send_prefix(s, beats);
+    junk_cycles(junk_through_reset(phase, length));
+    wait (entries > e && entry_sent[e] >= beats);
+    #(phase * period_ns);
+    if (both) begin
+      both_pulse(length, PRESETN_MIN_NS);
+    end else begin
+      rst_n_pulse(length);
+    end
+  endtask
+
+  task automatic expect_defaults();
+    expect_config(C_DEFAULT);
+    apb_expect(ADDR_IDLE, IDLE_DEFAULT);
+  endtask
+
+  // The last sub-block, and the beat before it, wait for the stream end.
+  task automatic check_latency_constant(input int e);
+    for (int b = 1; b < SUB_BLOCK * (sub_blocks(entry_stream[e]) - 1) - 1; b++) begin
+      if (latency_of(e, b) != latency_of(e, 0)) begin
+        fail($sformatf("stream %0d: latency of beat %0d is %0d cycles, of beat 0 %0d", entry_stream[e], b,
+                       latency_of(e, b), latency_of(e, 0)));
+        break;
+      end
+    end
+  endtask
+
+  // Throughput, latency and the power windows
+  task automatic run_workload();
+    int e;
+    int start;
+    int stop;
+    int periods;
+    int count;
+    wait_settled();
+    e = send(0);
+    drain();
+    check_latency_constant(e);
+    $display("FIGURE latency_cycles %0d", latency_of(e, 0));
+    if (LATENCY >= 0 && (latency_of(e, 0) < LATENCY || latency_of(e, 0) > LATENCY + 15)) begin
+      fail($sformatf("latency %0d cycles, outside LATENCY %0d plus a slot wait of 0 to 15", latency_of(e, 0), LATENCY));
+    end
+    if (OUTPUT_PHASE >= 0 && slot_phase(output_cycle(e, 0)) != OUTPUT_PHASE) begin
+      fail($sformatf("beat 0 left at slot phase %0d, not %0d", slot_phase(output_cycle(e, 0)), OUTPUT_PHASE));
+    end
+
+    // Whole 160-cycle periods while beats go in and come out
+    start = output_cycle(e, 0) + 160;
+    periods = (capture_cycle(e, last_beat(e)) - start) / 160;
+    stop = start + 160 * periods;
+    count = 0;
+    for (int b = 0; b < entry_beats[e]; b++) begin
+      if (output_cycle(e, b) >= start && output_cycle(e, b) < stop) count = count + 1;
+    end
+    if (periods < 4) begin
+      fail($sformatf("only %0d whole periods of steady state", periods));
+    end
+    $display("FIGURE symbols_per_cycle %0.4f", 8.0 * count / (160.0 * periods));
+    $display("FIGURE sustained_start_ns %0.3f", edge_time[start]);
+    $display("FIGURE sustained_end_ns %0.3f", edge_time[stop]);
+    if (count != 160 * periods) begin
+      fail($sformatf("%0d beats out in %0d steady cycles", count, 160 * periods));
+    end
+
+    // Idle enable set only now, with no traffic, so that the idle window shows the gates closed
+    set_idle(1'b1, 64);
+    repeat (100) @(negedge clk);
+    start = cycle;
+    repeat (400) @(negedge clk);
+    $display("FIGURE idle_start_ns %0.3f", edge_time[start]);
+    $display("FIGURE idle_end_ns %0.3f", edge_time[cycle]);
+    check_counters();
+  endtask
+
+  // Gapped input below the timeout; the decision writer and ring at uneven load (R3)
+  task automatic run_gaps();
+    wait_settled();
+    void'(send(0));
+    drain(40);
+    check_counters();
+    set_idle(1'b0, 40);
+    apb_expect(ADDR_IDLE, {16'h0, 8'd40, 8'h0});
+    commit_drained(segment_config(1, 0));
+    void'(send(1));
+    drain();
+    check_counters();
+  endtask
+
+  // rst_n alone in mid-traffic and in mid-drain, and in each cycle of a commit transfer (R5)
+  task automatic run_clk_reset();
+    int e;
+    wait_settled();
+    commit_drained(C_TAP20);
+    cut_by_reset(0, 261, 0.3, 1'b0, e);
+
+    // The pclk side keeps its set and sends it again; until then the default set runs.
+    e = send(1);
+    wait (entries > e);
+    expect_switch(e, 0, rst_n_release, RESET_HOLD);
+    drain(0);
+    expect_config(C_TAP20);
+    wait_settled();
+
+    e = send(2);
+    wait_sent();
+    repeat (100) @(negedge clk);
+    #(0.7 * period_ns);
+    rst_n_pulse(rst_n_min_ns());
+    e = send(3, 3);
+    wait (entries > e);
+    expect_switch(e, 0, rst_n_release, RESET_HOLD);
+    drain(0);
+    wait_settled();
+
+    // A transfer in flight completes after the reset, so the clk side ends on the new set.
+    for (int step = 0; step < 8; step++) begin
+      write_config(segment_config(4 + step, 0));
+      apb_write(ADDR_COMMIT, 32'h1);
+      #(step * TRANSFER_STEP_NS);
+      rst_n_pulse(rst_n_min_ns());
+      wait_settled();
+      expect_config(segment_config(4 + step, 0));
+      void'(send(4 + step));
+      drain(step == 7 ? QUIET : 0);
+    end
+    check_counters();
+  endtask
+
+  // presetn alone in mid-traffic and in each cycle of a transfer
+  task automatic run_pclk_reset();
+    int e;
+    wait_settled();
+    commit_drained(C_TAP0);
+    e = send(0);
+    wait (entries > e && marker_seen[1]);
+    presetn_pulse(PRESETN_MIN_NS);
+    expect_switch(e, 0, presetn_release, RESET_HOLD);
+    expect_defaults();
+    wait_settled();
+    drain(0);
+    check_counters();
+
+    // The set in flight is dropped and the defaults follow, for either channel.
+    for (int step = 0; step < 8; step++) begin
+      if (step % 2 == 0) begin
+        write_config(C_TAP63);
+        apb_write(ADDR_COMMIT, 32'h1);
+      end else begin
+        apb_write(ADDR_IDLE, {16'h0, 8'd40, 8'h1});
+      end
+      #(step * TRANSFER_STEP_NS);
+      presetn_pulse(PRESETN_MIN_NS);
+      timeout_cycles = 64;
+      wait_settled();
+      expect_defaults();
+      void'(send(1 + step));
+      drain(step == 7 ? QUIET : 0);
+    end
+    check_counters();
+  endtask
+
+  // Both resets together from power-up (see power_up), in mid-traffic, and in each cycle of a transfer
+  task automatic run_both_resets();
+    int e;
+    logic [31:0] status;
+    wait_settled();
+    commit_drained(C_TAP63);
+    cut_by_reset(0, 121, 0.55, 1'b1, e);
+    timeout_cycles = 64;
+    e = send(1);
+    wait_settled();
+    expect_defaults();
+    drain(0);
+
+    for (int step = 0; step < 8; step++) begin
+      case (step % 3)
+        0: begin
+          write_config(C_TAP20);
+          apb_write(ADDR_COMMIT, 32'h1);
+        end
+        1: apb_write(ADDR_IDLE, {16'h0, 8'd40, 8'h1});
+        default: apb_write(ADDR_CLEAR, 32'h1);
+      endcase
+      #(step * TRANSFER_STEP_NS);
+      both_pulse(rst_n_min_ns(), PRESETN_MIN_NS);
+      timeout_cycles = 64;
+      wait_settled();
+      expect_defaults();
+      void'(send(2 + step));
+      drain(step == 7 ? QUIET : 0);
+    end
+    check_counters();
+  endtask
+
+  // A beat and an APB access in the first cycle after each reset ends
+  task automatic run_first_cycle();
+    int e;
+    logic [31:0] data;
+    logic error;
+    real length = rst_n_min_ns();
+    wait_settled();
+
+    // Both resets: beats at edges 1 and 2 after rst_n rises are dropped, beat 0 goes in at edge 3.
+    @(negedge clk);
+    #(0.05 * period_ns);
+    junk_cycles(junk_through_reset(0.05, length));
+    e = send(0);
+    fork
+      both_pulse(length, PRESETN_MIN_NS);
+      begin
+        @(posedge presetn);
+        apb_access(1'b0, ADDR_TAP, '0, data, error, 1'b1);
+        if (error !== 1'b0 || data !== 32'h20) begin
+          fail($sformatf("first read after presetn: TAP %08h, pslverr %0d", data, error));
+        end
+      end
+    join
+    if (capture_cycle(e, 0) != rst_n_release + 3) begin
+      fail($sformatf("beat 0 was driven for edge %0d after rst_n rose, not 3", capture_cycle(e, 0) - rst_n_release));
+    end
+    timeout_cycles = 64;
+    drain(0);
+    wait_settled();
+
+    // rst_n alone, with a commit in the first pclk cycle after it rises
+    write_config(C_TAP20);
+    @(negedge clk);
+    #(0.05 * period_ns);
+    junk_cycles(junk_through_reset(0.05, length));
+    e = send(1);
+    fork
+      rst_n_pulse(length);
+      begin
+        @(posedge rst_n);
+        apb_access(1'b1, ADDR_COMMIT, 32'h1, data, error, 1'b1);
+        if (error !== 1'b0) fail("commit in the first pclk cycle after rst_n rose: pslverr");
+      end
+    join
+    expect_switch(e, 0, rst_n_release, RESET_HOLD);
+    drain(0);
+    wait_settled();
+
+    // presetn alone in traffic, with a write in the first pclk cycle after it rises
+    e = send(2);
+    wait (entries > e && marker_seen[1]);
+    @(negedge pclk);
+    #0.5;
+    fork
+      presetn_pulse(PRESETN_MIN_NS);
+      begin
+        @(posedge presetn);
+        apb_access(1'b1, ADDR_TAP, 32'h15, data, error, 1'b1);
+        if (error !== 1'b0) fail("write in the first pclk cycle after presetn rose: pslverr");
+        expect_counters_or_zero();
+      end
+    join
+    expect_switch(e, 0, presetn_release, RESET_HOLD);
+    apb_expect(ADDR_TAP, 32'h15);
+    wait_settled();
+    drain(0);
+
+    // presetn alone with no traffic, and a beat in the first clk cycle after it rises
+    fork
+      presetn_pulse(PRESETN_MIN_NS);
+      begin
+        @(posedge presetn);
+        e = send(3);
+      end
+    join
+    if (capture_cycle(e, 0) > presetn_release + 2) begin
+      fail("beat 0 was not driven in the first clk cycle after presetn rose");
+    end
+    wait_settled();
+    expect_defaults();
+    drain(0);
+
+    // Test mode bypasses both synchronizers, so the beat at the first edge after rst_n rises is
+    // taken, and an access in the first pclk cycle after presetn rises completes at once.
+    @(negedge clk);
+    #(0.05 * period_ns);
+    junk_cycles(junk_through_reset(0.05, length) - 2);
+    e = send(4);
+    test_mode = 1'b1;
+    fork
+      both_pulse(length, PRESETN_MIN_NS);
+      begin
+        @(posedge presetn);
+        apb_access(1'b0, ADDR_CLIP, '0, data, error, 1'b1);
+        if (error !== 1'b0 || data !== 32'(CLIP_DEFAULT) || access_pcycle > presetn_release_pclk + 2) begin
+          fail($sformatf("first read in test mode: CLIP %08h, pslverr %0d, done %0d pclk cycles after presetn rose",
+                         data, error, access_pcycle - presetn_release_pclk));
+        end
+      end
+    join
+    if (capture_cycle(e, 0) != rst_n_release + 1) begin
+      fail($sformatf("test mode: beat 0 was driven for edge %0d after rst_n rose, not 1", capture_cycle(e, 0) - rst_n_release));
+    end
+    test_mode = 1'b0;
+    timeout_cycles = 64;
+    wait_settled();
+    drain();
+    check_counters();
+  endtask
+
+  // Tap, event list and clip changed in mid-traffic (R4); commit collisions; a commit with no traffic
+  task automatic change_in_traffic(input int s);
+    int e;
+    int fall;
+    int changes = stream_segments(s) - 1;
+    write_config(segment_config(s, 1));
+    e = send(s);
+    for (int k = 0; k < changes; k++) begin
+      wait (entries > e && marker_seen[k + 1]);
+      apb_write(ADDR_COMMIT, 32'h1);
+      expect_switch(e, k, access_cycle, COMMIT_HOLD);
+      apb_write(ADDR_COMMIT, 32'h1, 1'b1);
+      apb_write(ADDR_COMMIT, 32'h0);
+
+      // Shadow writes while the commit is pending go to the next commit only.
+      if (k + 1 < changes) begin
+        write_config(segment_config(s, k + 2));
+      end
+      wait_status(32'h0, 32'h1, 200, fall);
+      pending_fall[e][k] = fall;
+    end
+    drain(0);
+    for (int k = 0; k < changes; k++) begin
+      if (switch_at[e][k] < 0) continue;
+      if (pending_fall[e][k] < output_cycle(e, SUB_BLOCK * switch_at[e][k]) ||
+          pending_fall[e][k] > output_cycle(e, SUB_BLOCK * switch_at[e][k]) + 120) begin
+        fail($sformatf("stream %0d change %0d: COMMIT pending fell at cycle %0d, the first beat of sub-block %0d left at %0d",
+                       s, k, pending_fall[e][k], switch_at[e][k], output_cycle(e, SUB_BLOCK * switch_at[e][k])));
+      end
+      $display("stream %0d change %0d: committed, switched at sub-block %0d, pending fell %0d cycles after its first beat",
+               s, k, switch_at[e][k], pending_fall[e][k] - output_cycle(e, SUB_BLOCK * switch_at[e][k]));
+    end
+  endtask
+
+  task automatic run_config_change();
+    wait_settled();
+    change_in_traffic(0);
+    wait_settled();
+    commit_drained(segment_config(1, 0));
+    void'(send(1));
+    drain(0);
+    change_in_traffic(2);
+    drain();
+    check_counters();
+  endtask
+
+  // Valid resuming at every phase of the gates closing (R7), idle enable set with no traffic (R8)
+  task automatic run_idle();
+    int e [16];
+    int drained;
+    int count;
+    int gap;
+    wait_settled();
+    set_idle(1'b1, 32);
+    idle_cycles(150);
+    e[0] = send(0);
+    drain(0);
+    drained = tail_of(e[0]);
+
+    // Each stream's first dispatch lands a little later in the closing of the previous stream's gates.
+    for (int trial = 1; trial <= 14; trial++) begin
+      count = stream_beats(trial);
+      gap = drained - (count >= 18 ? 17 : count + timeout_cycles) - 40 + 3 * trial;
+      if (gap < timeout_cycles) gap = timeout_cycles;
+      e[trial] = send(trial, gap);
+    end
+
+    wait (entries > e[6]);
+    set_idle(1'b0, 32);
+    wait (entries > e[10]);
+    set_idle(1'b1, 32);
+    drain(0);
+    for (int trial = 1; trial <= 14; trial++) begin
+      $display("idle trial %0d: %0d beats in from %0d cycles after the previous last beat, which left %0d cycles later",
+               trial, stream_beats(trial), capture_cycle(e[trial], 0) - capture_cycle(e[trial - 1], last_beat(e[trial - 1])),
+               output_cycle(e[trial - 1], last_beat(e[trial - 1])) - capture_cycle(e[trial], 0));
+    end
+    repeat (300) @(negedge clk);
+    void'(send(15));
+    drain(0);
+
+    // Streams whose ends are a fixed number of slots apart are dispatched that far apart. The previous
+    // stream's length then moves the closing of the event stage's gate across every cycle around the
+    // next dispatch.
+    for (int s = 16; s < streams; s++) begin
+      gap = (s < 32 ? 208 : 200) - stream_beats(s);
+      void'(send(s, s == 16 ? 0 : gap));
+    end
+    drain();
+    check_counters();
+  endtask
+
+  // Streams that end inside a sub-block (R6), each followed at once by the next, one-beat streams at
+  // the minimum timeout, and the tail latency; restart after a stream end needs no eleventh engine
+  task automatic run_stream_end();
+    int e;
+    int first_tail;
+    int low;
+    int high;
+    int phase;
+    wait_settled();
+    set_idle(1'b1, 32);
+    for (int s = 0; s < 44; s++) begin
+      void'(send(s));
+    end
+    drain(0);
+
+    // One-beat streams end at every slot phase.
+    low = 1 << 30;
+    high = -1;
+    phase = slot_phase(output_cycle(12, 0));
+    $display("one-beat streams leave at slot phase %0d", phase);
+    if (TAIL_PHASE >= 0 && phase != TAIL_PHASE) begin
+      fail($sformatf("one-beat streams leave at slot phase %0d, not %0d", phase, TAIL_PHASE));
+    end
+    for (e = 12; e < 28; e++) begin
+      if (tail_of(e) - timeout_cycles < low) low = tail_of(e) - timeout_cycles;
+      if (tail_of(e) - timeout_cycles > high) high = tail_of(e) - timeout_cycles;
+      if (slot_phase(output_cycle(e, 0)) != phase) begin
+        fail($sformatf("stream %0d left off the slot grid (cycle %0d)", entry_stream[e], output_cycle(e, 0)));
+      end
+    end
+    $display("FIGURE tail_cycles %0d", low);
+    if (high - low != 15) begin
+      fail($sformatf("tail latency past the timeout spans %0d to %0d cycles over 16 slot phases", low, high));
+    end
+    if (TAIL >= 0 && low != TAIL) begin
+      fail($sformatf("tail latency %0d cycles past the timeout, the interface gives %0d", low, TAIL));
+    end
+
+    // 19-beat streams complete their first sub-block at every slot phase.
+    low = 1 << 30;
+    high = -1;
+    phase = slot_phase(output_cycle(28, 0));
+    $display("19-beat streams leave at slot phase %0d", phase);
+    if (OUTPUT_PHASE >= 0 && phase != OUTPUT_PHASE) begin
+      fail($sformatf("19-beat streams leave at slot phase %0d, not %0d", phase, OUTPUT_PHASE));
+    end
+    for (e = 28; e < 44; e++) begin
+      for (int b = 1; b < SUB_BLOCK - 1; b++) begin
+        if (latency_of(e, b) != latency_of(e, 0)) begin
+          fail($sformatf("stream %0d: latency of beat %0d differs from beat 0", entry_stream[e], b));
+        end
+      end
+      if (latency_of(e, 0) < low) low = latency_of(e, 0);
+      if (latency_of(e, 0) > high) high = latency_of(e, 0);
+      if (slot_phase(output_cycle(e, 0)) != phase) begin
+        fail($sformatf("stream %0d left off the slot grid (cycle %0d)", entry_stream[e], output_cycle(e, 0)));
+      end
+    end
+    $display("FIGURE latency_base_cycles %0d", low);
+    if (high - low != 15) begin
+      fail($sformatf("latency spans %0d to %0d cycles over 16 slot phases", low, high));
+    end
+    if (LATENCY >= 0 && low != LATENCY) begin
+      fail($sformatf("latency %0d cycles, the interface gives %0d", low, LATENCY));
+    end
+
+    // Timeouts below the minimum act as 32 and read back as written; a gap of T - 1 continues a stream.
+    set_idle(1'b1, 5);
+    apb_expect(ADDR_IDLE, {16'h0, 8'd5, 8'h1});
+    void'(send(44));
+    void'(send(45));
+    wait_sent();
+    set_idle(1'b1, 33);
+    void'(send(46));
+    void'(send(47));
+    drain();
+    check_counters();
+  endtask
+
+  // Framing errors, and a clk reset released in mid-block after which every block start reaches out_start
+  task automatic run_framing();
+    int e;
+    wait_settled();
+    void'(send(0));
+    drain(0);
+    check_counters();
+    clear_counters();
+    check_counters();
+
+    cut_by_reset(1, 71, 0.8, 1'b0, e);
+    wait_settled();
+    check_counters();
+
+    e = send(2);
+    wait (entries > e && marker_seen[1]);
+    clear_counters();
+    drain();
+    check_counters();
+  endtask
+
+  // Register map, reset values, access errors, the collisions of the interface specification, and a
+  // commit that completes with no traffic
+  task automatic run_apb();
+    int e;
+    logic [31:0] data;
+    logic error;
+    real length;
+    wait_settled();
+
+    // Reset values
+    apb_expect(ADDR_ID, ID_VALUE);
+    apb_expect(ADDR_STATUS, STATUS_IDLE);
+    apb_expect(ADDR_COMMIT, 32'h0);
+    apb_expect(ADDR_CLEAR, 32'h0);
+    expect_defaults();
+    apb_expect(ADDR_FRAMING, 32'h0);
+    apb_expect(ADDR_ZERO_REL, 32'h0);
+
+    // Offsets outside the map, including the EVENT registers past NUM_EVENTS
+    apb_expect_error(12'h00C);
+    for (int n = NUM_EVENTS; n < 8; n++) begin
+      apb_expect_error(ADDR_EVENT + 12'(4 * n));
+    end
+    apb_expect_error(12'h048);
+    apb_expect_error(12'h04C);
+    apb_expect_error(12'h080);
+    apb_expect_error(12'h410);
+    apb_expect_error(12'h810);
+    apb_expect_error(12'hFFC);
+    apb_write(12'h00C, 32'hFFFF_FFFF, 1'b1);
+    apb_write(12'h410, 32'h0000_0011, 1'b1);
+    apb_write(ADDR_EVENT + 12'(4 * NUM_EVENTS), 32'h0000_0055, 1'b1);
+    expect_defaults();
+
+    // Field widths, and the low address bits ignored
+    apb_write(ADDR_TAP, 32'hFFFF_FFFF);
+    apb_expect(ADDR_TAP, 32'h3F);
+    apb_write(ADDR_TAP | 12'h3, 32'h0000_002A);
+    apb_expect(ADDR_TAP | 12'h1, 32'h2A);
+    apb_write(ADDR_TAP, 32'h0);
+    apb_expect(ADDR_TAP, 32'h0);
+    apb_write(ADDR_CLIP, 32'hFFFF_FFFF);
+    apb_expect(ADDR_CLIP | 12'h2, 32'h3);
+    apb_write(ADDR_CLIP, 32'h0);
+    apb_expect(ADDR_CLIP, 32'h0);
+    for (int n = 0; n < NUM_EVENTS; n++) begin
+      apb_write(ADDR_EVENT + 12'(4 * n), 32'hFFFF_FF00 | 32'(8'hA5 ^ 8'(n)));
+      apb_expect(ADDR_EVENT + 12'(4 * n), 32'(8'hA5 ^ 8'(n)));
+    end
+    for (int n = 0; n < NUM_EVENTS; n++) begin
+      apb_write(ADDR_EVENT + 12'(4 * n), 32'hAA);
+      apb_expect(ADDR_EVENT + 12'(4 * n), 32'hAA);
+    end
+    apb_write(ADDR_IDLE, 32'hFFFF_FFFF);
+    apb_expect(ADDR_IDLE, 32'h0000_FF01);
+    wait_settled();
+    apb_write(ADDR_IDLE, IDLE_DEFAULT);
+    apb_expect(ADDR_IDLE | 12'h3, IDLE_DEFAULT);
+    wait_settled();
+    write_config(C_DEFAULT);
+    expect_defaults();
+
+    // Read-only registers and writes of 0
+    apb_write(ADDR_ID, 32'h0, 1'b1);
+    apb_write(ADDR_STATUS, 32'hFFFF_FFFF, 1'b1);
+    apb_write(ADDR_FRAMING, 32'h1234, 1'b1);
+    apb_write(ADDR_ZERO_REL, 32'h1234, 1'b1);
+    apb_expect(ADDR_ID, ID_VALUE);
+    apb_expect(ADDR_FRAMING, 32'h0);
+    apb_expect(ADDR_ZERO_REL, 32'h0);
+    apb_write(ADDR_COMMIT, 32'h0);
+    apb_write(ADDR_CLEAR, 32'hFFFF_FFFE);
+    apb_expect(ADDR_STATUS, STATUS_IDLE);
+
+    // IDLE and CLEAR share one transfer; the second request while it is pending is refused.
+    apb_write(ADDR_IDLE, 32'h0000_5001);
+    apb_write(ADDR_IDLE, 32'h0000_6000, 1'b1);
+    apb_expect(ADDR_IDLE, 32'h0000_5001);
+    wait_settled();
+    apb_write(ADDR_CLEAR, 32'h1);
+    apb_write(ADDR_CLEAR, 32'h1, 1'b1);
+    wait_settled();
+    apb_write(ADDR_CLEAR, 32'h1);
+    apb_write(ADDR_IDLE, 32'h0000_7001, 1'b1);
+    apb_expect(ADDR_IDLE, 32'h0000_5001);
+    wait_settled();
+    apb_write(ADDR_IDLE, IDLE_DEFAULT);
+    apb_write(ADDR_CLEAR, 32'h1, 1'b1);
+    apb_write(ADDR_CLEAR, 32'h0);
+    wait_settled();
+
+    // A commit pending in traffic: a second commit is refused, shadow writes are taken.
+    write_config(C_SINGLE);
+    e = send(0);
+    wait (entries > e && marker_seen[1]);
+    apb_write(ADDR_COMMIT, 32'h1);
+    expect_switch(e, 0, access_cycle, COMMIT_HOLD);
+    apb_expect(ADDR_STATUS, 32'h5);
+    apb_write(ADDR_COMMIT, 32'h1, 1'b1);
+    apb_write(ADDR_TAP, 32'h0000_0011);
+    apb_expect(ADDR_TAP, 32'h11);
+    apb_write(ADDR_COMMIT, 32'h1, 1'b1);
+    drain(0);
+    wait_settled();
+    check_counters();
+
+    // Accesses while the clk domain is in reset are served; transfers wait for its end.
+    write_config(C_TAP45);
+    length = 400.0 * period_ns;
+    fork
+      rst_n_pulse(length);
+      begin
+        repeat (4) @(posedge pclk);
+        apb_expect(ADDR_STATUS, 32'h0);
+        apb_expect(ADDR_TAP, 32'(config_field(C_TAP45, 0)));
+        apb_write(ADDR_COMMIT, 32'h1);
+        apb_write(ADDR_IDLE, 32'h0000_4001);
+        repeat (10) @(posedge pclk);
+        apb_expect(ADDR_STATUS, 32'h3);
+        apb_write(ADDR_IDLE, 32'h0000_4000, 1'b1);
+        apb_write(ADDR_CLEAR, 32'h1, 1'b1);
+        apb_write(ADDR_COMMIT, 32'h1, 1'b1);
+        apb_expect(ADDR_IDLE, 32'h0000_4001);
+      end
+    join
+    wait_settled();
+    void'(send(1));
+    drain(0);
+
+    // An access started in pclk reset waits for its end, then completes.
+    fork
+      presetn_pulse(4.0 * PCLK_PERIOD_NS);
+      begin
+        repeat (2) @(posedge pclk);
+        apb_access(1'b1, ADDR_TAP, 32'h0000_0013, data, error);
+        if (error !== 1'b0) fail("write held over presetn: pslverr");
+      end
+    join
+    apb_expect(ADDR_TAP, 32'h13);
+    apb_expect(ADDR_CLIP, 32'(CLIP_DEFAULT));
+    wait_settled();
+    apb_write(ADDR_TAP, 32'(TAP_DEFAULT));
+    void'(send(2));
+    drain(0);
+
+    // With no traffic a commit completes at once, and the next stream runs on it whole.
+    commit_drained(segment_config(1, 0));
+    apb_expect(ADDR_STATUS, STATUS_IDLE);
+    void'(send(1));
+    drain();
+    check_counters();
+  endtask
+
+  // Error events at positions 4 to 7 and across sub-block boundaries (R1), inner levels with both
+  // signs legal (R2), and equal path metrics at each sub-block start, none carried over from the
+  // engine's previous window
+  task automatic run_events();
+    int current = C_DEFAULT;
+    wait_settled();
+    for (int s = 0; s < streams; s++) begin
+      if (segment_config(s, 0) != current) begin
+        current = segment_config(s, 0);
+        commit_drained(current);
+      end
+      void'(send(s));
+      drain(s == streams - 1 ? QUIET : 0);
+    end
+    check_counters();
+  endtask

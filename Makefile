@@ -1,0 +1,108 @@
+# MLSD implementation flow
+#
+# A stage runs again when the content of its inputs changes: each stage has a
+# .hash file that is rewritten only when the hash of its inputs differs.
+
+include flow/config.mk
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+export TMPDIR := /tmp
+
+RTL_FILES = $(shell $(PYTHON) flow/design_files.py design.json)
+CONFIG := flow/config.tcl flow/config.mk
+
+.PHONY: all synth floorplan pdn place ci-flow check-floorplan check-floorplan-negative early ci clean FORCE
+
+all: place
+
+# stamp: hash the named files into the target, keeping its date when nothing changed
+define stamp
+	@mkdir -p $(@D)
+	@test -n "$(strip $(1))"
+	@sha256sum $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# run NAME COMMAND: one tool run with its log and time
+define run
+	@mkdir -p $(LOGS)
+	@echo "$(1): $(2)"
+	@start=$$(date +%s); \
+	if ! $(2) > $(LOGS)/$(1).log 2>&1; then tail -30 $(LOGS)/$(1).log; exit 1; fi; \
+	echo "$(1) took $$(( $$(date +%s) - start )) s" | tee $(LOGS)/$(1).time
+endef
+
+# Synthesis
+synth: $(BUILD)/synth.v
+
+$(BUILD)/synth.hash: FORCE
+	@test -n "$(RTL_FILES)"
+	$(call stamp,design.json $(RTL_FILES) $(CONFIG) flow/synth.tcl flow/design_files.py flow/unit_report.py)
+
+$(BUILD)/synth.v: $(BUILD)/synth.hash
+	$(call run,synth,env MLSD_RTL_FILES="$(RTL_FILES)" $(YOSYS) -c flow/synth.tcl)
+	$(PYTHON) flow/unit_report.py $@ $(BUILD)/synth_units.txt build/flow/lib/*.lib $(MACRO_LIB)
+
+# Floorplan
+floorplan: $(BUILD)/floorplan.odb
+
+$(BUILD)/floorplan.hash: $(BUILD)/synth.v FORCE
+	$(call stamp,$(BUILD)/synth.v $(CONFIG) flow/floorplan.tcl constraints/mlsd_func.sdc)
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.hash
+	$(call run,floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+# Power grid
+pdn: $(BUILD)/pdn.odb
+
+$(BUILD)/pdn.hash: $(BUILD)/floorplan.odb FORCE
+	$(call stamp,$(BUILD)/floorplan.odb $(CONFIG) flow/pdn.tcl)
+
+$(BUILD)/pdn.odb: $(BUILD)/pdn.hash
+	$(call run,pdn,$(OPENROAD) flow/pdn.tcl)
+
+# Placement
+place: $(BUILD)/place.odb
+
+$(BUILD)/place.hash: $(BUILD)/pdn.odb FORCE
+	$(call stamp,$(BUILD)/pdn.odb $(CONFIG) flow/place.tcl constraints/mlsd_func.sdc)
+
+$(BUILD)/place.odb: $(BUILD)/place.hash
+	$(call run,place,$(OPENROAD) flow/place.tcl)
+
+$(BUILD)/global_place.odb: $(BUILD)/place.hash
+	$(call run,global_place,env MLSD_STOP=global $(OPENROAD) flow/place.tcl)
+
+# Checks
+check-floorplan: $(BUILD)/floorplan.odb $(BUILD)/place.odb
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $^
+
+# The check must fail on a floorplan with a rotated bank and a pin on the wrong edge.
+check-floorplan-negative: $(BUILD)/floorplan.odb
+	@mkdir -p build/flow
+	@printf '%s\n' 'read_db $<' \
+	  'foreach inst [[ord::get_db_block] getInsts] { if {[[$$inst getMaster] isBlock]} { $$inst setPlacementStatus PLACED; $$inst setOrient R180; $$inst setPlacementStatus FIRM; break } }' \
+	  'place_pin -pin_name in_valid -layer M5 -location {20 0} -pin_size {0.024 0.192} -force_to_die_boundary' \
+	  'write_db build/flow/floorplan_bad.odb' > build/flow/floorplan_bad.tcl
+	$(OPENROAD) build/flow/floorplan_bad.tcl > build/flow/floorplan_bad.log 2>&1
+	@if $(OPENROAD_PYTHON) scripts/check_floorplan.py build/flow/floorplan_bad.odb > build/flow/check_bad.log 2>&1; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	@grep -q 'is R180' build/flow/check_bad.log
+	@grep -q 'port in_valid is on' build/flow/check_bad.log
+	@echo "check_floorplan fails on a bad floorplan, as it must"
+
+ci-flow: $(BUILD)/global_place.odb check-floorplan-negative
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/floorplan.odb $(BUILD)/global_place.odb
+
+early: $(BUILD)/place.odb
+	$(SIGNOFF) run signoff/mlsd.toml --early $(BUILD)/place.odb
+
+ci: ci-flow
+	$(PYTHON) -m pytest -q tests
+	$(SIGNOFF) run signoff/mlsd.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/mlsd.toml --early $(BUILD)/global_place.odb
+
+clean:
+	rm -rf $(BUILD) build/flow

@@ -1,10 +1,11 @@
 // The event stage rates every candidate error event that starts in a beat. A beat
 // waits in the hold register until its successor arrives, or goes at once when it
-// ends its stream. One step then computes the residuals of the beat and of the
-// first four symbols of the next one, the correlation of every event at every
-// start position, and the rating of both signs, all with the configuration set
-// of the beat's tag. Candidates that leave the PAM4 levels or the stream are rated
-// 15, so mlsd_reliability only routes the ratings to bits and takes the minimum.
+// ends its stream. A step then runs down a five-stage pipeline that computes the
+// residuals of the beat and of the first four symbols of the next one, the
+// correlation of every event at every start position, and the rating of both
+// signs, all with the configuration set of the beat's tag. Candidates that leave
+// the PAM4 levels or the stream are rated 15, so mlsd_reliability only routes the
+// ratings to bits and takes the minimum.
 module mlsd_event
   import mlsd_pkg::*;
 (
@@ -97,6 +98,7 @@ module mlsd_event
   logic        step_tag;
   logic        step_first;
   logic        step_last;
+  logic [5:0]  step_tap;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -114,6 +116,7 @@ module mlsd_event
     step_tag <= hold_tag;
     step_first <= hold_first;
     step_last <= hold_last;
+    step_tap <= hold_tag ? tap1 : tap0;
   end
 
   // Residuals R = 4y - 64x - kx' for the 12 symbols of the step window
@@ -123,10 +126,8 @@ module mlsd_event
   logic               res_start;
   logic               res_tag;
   logic               res_last;
+  logic [5:0]         res_tap;
   logic signed [10:0] residual [12];
-  logic signed [6:0]  step_tap;
-
-  assign step_tap = step_tag ? {1'b0, tap1} : {1'b0, tap0};
 
   always_comb begin
     for (int w = 0; w < 12; w++) begin
@@ -144,7 +145,7 @@ module mlsd_event
       end else begin
         previous_value = level_value(step_previous);
       end
-      sum = (11'(sample) <<< 2) - (11'(value) <<< 6) - 11'(step_tap) * 11'(previous_value);
+      sum = (11'(sample) <<< 2) - (11'(value) <<< 6) - 11'({1'b0, step_tap}) * 11'(previous_value);
 
       // Nothing past the end of the stream
       if (w >= 8 && step_last) begin
@@ -164,30 +165,31 @@ module mlsd_event
   end
 
   always_ff @(posedge clk) begin
-    res_r <= residual;
+    for (int w = 0; w < 12; w++) begin
+      res_r[w] <= residual[w];
+    end
     res_levels <= step_levels[21:0];
     res_start <= step_start;
     res_tag <= step_tag;
     res_last <= step_last;
+    res_tap <= step_tap;
   end
 
   // Per-position correlation term H(m) = 64 R(m) + k R(m+1). Every event's
   // correlation at start n is then C/2 = sum of eps(j) H(n+j), so the tap
   // product is formed once per position and shared by all events.
-  logic               corr_valid;
-  logic signed [17:0] corr_h [11];
-  logic [21:0]        corr_levels;
-  logic               corr_start;
-  logic               corr_tag;
-  logic               corr_last;
-  logic signed [17:0] term [11];
-  logic signed [6:0]  res_tap;
-
-  assign res_tap = res_tag ? {1'b0, tap1} : {1'b0, tap0};
+  logic                    corr_valid;
+  logic signed [17:0]      corr_h [11];
+  logic [21:0]             corr_levels;
+  logic                    corr_start;
+  logic                    corr_tag;
+  logic                    corr_last;
+  logic [8*NUM_EVENTS-1:0] corr_steps;
+  logic signed [17:0]      term [11];
 
   always_comb begin
     for (int w = 0; w < 11; w++) begin
-      term[w] = (18'(res_r[w]) <<< 6) + 18'(res_tap) * 18'(res_r[w+1]);
+      term[w] = (18'(res_r[w]) <<< 6) + 18'({1'b0, res_tap}) * 18'(res_r[w+1]);
     end
   end
 
@@ -199,12 +201,17 @@ module mlsd_event
     end
   end
 
+  // The set's steps are registered with the step, so that the tag does not
+  // fan out through a multiplexer into every adder
   always_ff @(posedge clk) begin
-    corr_h <= term;
+    for (int w = 0; w < 11; w++) begin
+      corr_h[w] <= term[w];
+    end
     corr_levels <= res_levels;
     corr_start <= res_start;
     corr_tag <= res_tag;
     corr_last <= res_last;
+    corr_steps <= res_tag ? events1 : events0;
   end
 
   // Event energy D/4 = N1 (4096 + k^2) + 128 k N2 of every event in both sets.
@@ -268,14 +275,63 @@ module mlsd_event
     energy[energy_entry] <= energy_value;
   end
 
+  // Correlations C/2 of every event at every start position
+  logic                    sum_valid;
+  logic signed [19:0]      sum_correlation [NUM_EVENTS][8];
+  logic [21:0]             sum_levels;
+  logic                    sum_start;
+  logic                    sum_tag;
+  logic                    sum_last;
+  logic [8*NUM_EVENTS-1:0] sum_steps;
+  logic [1:0]              sum_clip;
+  logic [15:0]             sum_energy [NUM_EVENTS];
+  logic signed [19:0]      correlation [NUM_EVENTS][8];
+
+  always_comb begin
+    for (int e = 0; e < NUM_EVENTS; e++) begin
+      for (int n = 0; n < 8; n++) begin
+        logic [19:0] operand [4];
+        logic [3:0]  negative;
+
+        // Negation as inversion plus a carry, so that the four terms and
+        // their carries form one adder tree
+        for (int j = 0; j < 4; j++) begin
+          negative[j] = corr_steps[8*e + 2*j] && corr_steps[8*e + 2*j + 1];
+          operand[j] = corr_steps[8*e + 2*j] ? (20'(corr_h[n+j]) ^ {20{negative[j]}}) : '0;
+        end
+        correlation[e][n] = operand[0] + operand[1] + operand[2] + operand[3] + 20'(negative[0]) + 20'(negative[1]) + 20'(negative[2]) + 20'(negative[3]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= corr_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < NUM_EVENTS; e++) begin
+      for (int n = 0; n < 8; n++) begin
+        sum_correlation[e][n] <= correlation[e][n];
+      end
+    end
+    sum_levels <= corr_levels;
+    sum_start <= corr_start;
+    sum_tag <= corr_tag;
+    sum_last <= corr_last;
+    sum_steps <= corr_steps;
+    sum_clip <= corr_tag ? clip1 : clip0;
+    for (int e = 0; e < NUM_EVENTS; e++) begin
+      sum_energy[e] <= corr_tag ? energy[NUM_EVENTS + e] : energy[e];
+    end
+  end
+
   // Ratings of both signs of every event at every start position
-  logic [8*NUM_EVENTS-1:0]  corr_steps;
-  logic [1:0]               corr_clip;
   logic [32*NUM_EVENTS-1:0] rating_plus;
   logic [32*NUM_EVENTS-1:0] rating_minus;
-
-  assign corr_steps = corr_tag ? events1 : events0;
-  assign corr_clip = corr_tag ? clip1 : clip0;
 
   function automatic logic [3:0] rating(input logic signed [20:0] increment, input logic [1:0] clip);
     logic [20:0] shifted;
@@ -292,30 +348,18 @@ module mlsd_event
 
   always_comb begin
     for (int e = 0; e < NUM_EVENTS; e++) begin
-      logic [7:0]  steps;
-      logic [15:0] event_energy;
+      logic [7:0] steps;
 
-      steps = corr_steps[8*e +: 8];
-      event_energy = corr_tag ? energy[NUM_EVENTS + e] : energy[e];
+      steps = sum_steps[8*e +: 8];
 
       for (int n = 0; n < 8; n++) begin
-        logic [19:0]        operand [4];
-        logic [3:0]         negative;
-        logic signed [19:0] correlation;
         logic signed [20:0] increment_plus;
         logic signed [20:0] increment_minus;
         logic               legal_plus;
         logic               legal_minus;
 
-        // Negation as inversion plus a carry, so that the four terms and
-        // their carries form one adder tree
-        for (int j = 0; j < 4; j++) begin
-          negative[j] = steps[2*j] && steps[2*j+1];
-          operand[j] = steps[2*j] ? (20'(corr_h[n+j]) ^ {20{negative[j]}}) : '0;
-        end
-        correlation = operand[0] + operand[1] + operand[2] + operand[3] + 20'(negative[0]) + 20'(negative[1]) + 20'(negative[2]) + 20'(negative[3]);
-        increment_plus = 21'(event_energy) - 21'(correlation);
-        increment_minus = 21'(event_energy) + 21'(correlation);
+        increment_plus = 21'(sum_energy[e]) - 21'(sum_correlation[e][n]);
+        increment_minus = 21'(sum_energy[e]) + 21'(sum_correlation[e][n]);
 
         // Legality of each sign: every changed index stays on a level and in
         // the stream, and the event has at least one step
@@ -325,8 +369,8 @@ module mlsd_event
           logic [1:0] level;
           logic       outside;
 
-          level = corr_levels[2*(n+j) +: 2];
-          outside = corr_last && (n + j >= 8);
+          level = sum_levels[2*(n+j) +: 2];
+          outside = sum_last && (n + j >= 8);
           if (steps[2*j]) begin
             if (outside || level == (steps[2*j+1] ? 2'd0 : 2'd3)) begin
               legal_plus = 1'b0;
@@ -337,8 +381,8 @@ module mlsd_event
           end
         end
 
-        rating_plus[4*(8*e+n) +: 4] = legal_plus ? rating(increment_plus, corr_clip) : 4'd15;
-        rating_minus[4*(8*e+n) +: 4] = legal_minus ? rating(increment_minus, corr_clip) : 4'd15;
+        rating_plus[4*(8*e+n) +: 4] = legal_plus ? rating(increment_plus, sum_clip) : 4'd15;
+        rating_minus[4*(8*e+n) +: 4] = legal_minus ? rating(increment_minus, sum_clip) : 4'd15;
       end
     end
   end
@@ -347,20 +391,19 @@ module mlsd_event
     if (rst) begin
       rate_valid <= 1'b0;
     end else begin
-      rate_valid <= corr_valid;
+      rate_valid <= sum_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     rate_plus <= rating_plus;
     rate_minus <= rating_minus;
-    rate_levels <= corr_levels[15:0];
-    rate_start <= corr_start;
-    rate_tag <= corr_tag;
+    rate_levels <= sum_levels[15:0];
+    rate_start <= sum_start;
+    rate_tag <= sum_tag;
+    rate_steps <= sum_steps;
   end
 
-  assign rate_steps = rate_tag ? events1 : events0;
-
-  assign busy = hold_valid || step_valid || res_valid || corr_valid || rate_valid;
+  assign busy = hold_valid || step_valid || res_valid || corr_valid || sum_valid || rate_valid;
 
 endmodule

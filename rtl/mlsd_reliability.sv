@@ -1,9 +1,10 @@
 // The reliability unit turns the candidate ratings of one step into the output
 // beat. Each rating is routed to the symbol and direction (one level up or down)
-// that its step changes, and a minimum tree per symbol and direction takes the
-// best one. The three symbols past the beat belong to the next beat and wait in
-// the carry register for its step. The level of each symbol then picks which
-// direction rates its MSB and which its LSB.
+// that its step changes, and a minimum tree per symbol and direction, cut into
+// two pipeline stages, takes the best one. The three symbols past the beat
+// belong to the next beat and wait in the carry register for its step. The
+// level of each symbol then picks which direction rates its MSB and which its
+// LSB.
 module mlsd_reliability
   import mlsd_pkg::*;
 (
@@ -29,15 +30,20 @@ module mlsd_reliability
   output logic                     busy
 );
 
-  // Minimum per symbol and direction. Symbol w of the step window gets the
-  // candidate (e, n) through step j = w - n, for every start n in the beat.
-  logic [3:0] up [11];
-  logic [3:0] down [11];
+  // Minimum per symbol and direction, in two stages. Symbol w of the step
+  // window gets the candidate (e, n) through step j = w - n, for every start n
+  // in the beat. The first stage reduces each group of GROUP leaves.
+  localparam int GROUP = 8;
+  localparam int PARTS = (4 * NUM_EVENTS + GROUP - 1) / GROUP;
+
+  logic [4*PARTS-1:0] part_up [11];
+  logic [4*PARTS-1:0] part_down [11];
 
   for (genvar w = 0; w < 11; w++) begin : symbol
     localparam int FIRST = (w > 7) ? w - 7 : 0;
     localparam int LAST = (w < 3) ? w : 3;
     localparam int COUNT = NUM_EVENTS * (LAST - FIRST + 1);
+    localparam int USED = (COUNT + GROUP - 1) / GROUP;
 
     logic [4*COUNT-1:0] up_ratings;
     logic [4*COUNT-1:0] down_ratings;
@@ -66,39 +72,66 @@ module mlsd_reliability
       end
     end
 
-    mlsd_event_min #(.COUNT(COUNT)) up_tree (
-      .ratings (up_ratings),
-      .minimum (up[w])
-    );
+    for (genvar part = 0; part < PARTS; part++) begin : group
+      localparam int SIZE = (part < USED) ? ((COUNT - GROUP * part < GROUP) ? COUNT - GROUP * part : GROUP) : 0;
 
-    mlsd_event_min #(.COUNT(COUNT)) down_tree (
-      .ratings (down_ratings),
-      .minimum (down[w])
-    );
+      if (SIZE > 0) begin : tree
+        mlsd_event_min #(.COUNT(SIZE)) up_tree (
+          .ratings (up_ratings[4*GROUP*part +: 4*SIZE]),
+          .minimum (part_up[w][4*part +: 4])
+        );
+
+        mlsd_event_min #(.COUNT(SIZE)) down_tree (
+          .ratings (down_ratings[4*GROUP*part +: 4*SIZE]),
+          .minimum (part_down[w][4*part +: 4])
+        );
+      end else begin : empty
+        assign part_up[w][4*part +: 4] = 4'd15;
+        assign part_down[w][4*part +: 4] = 4'd15;
+      end
+    end
   end
 
-  // Minimum registers
-  logic       min_valid;
-  logic [3:0] min_up [11];
-  logic [3:0] min_down [11];
-  logic [15:0] min_levels;
-  logic       min_start;
-  logic       min_tag;
+  // Partial minimum registers
+  logic               part_valid;
+  logic [4*PARTS-1:0] part_up_q [11];
+  logic [4*PARTS-1:0] part_down_q [11];
+  logic [15:0]        part_levels;
+  logic               part_start;
+  logic               part_tag;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      min_valid <= 1'b0;
+      part_valid <= 1'b0;
     end else begin
-      min_valid <= rate_valid;
+      part_valid <= rate_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    min_up <= up;
-    min_down <= down;
-    min_levels <= rate_levels;
-    min_start <= rate_start;
-    min_tag <= rate_tag;
+    for (int w = 0; w < 11; w++) begin
+      part_up_q[w] <= part_up[w];
+      part_down_q[w] <= part_down[w];
+    end
+    part_levels <= rate_levels;
+    part_start <= rate_start;
+    part_tag <= rate_tag;
+  end
+
+  // Final minimum per symbol and direction
+  logic [3:0] up [11];
+  logic [3:0] down [11];
+
+  for (genvar w = 0; w < 11; w++) begin : final_symbol
+    mlsd_event_min #(.COUNT(PARTS)) up_tree (
+      .ratings (part_up_q[w]),
+      .minimum (up[w])
+    );
+
+    mlsd_event_min #(.COUNT(PARTS)) down_tree (
+      .ratings (part_down_q[w]),
+      .minimum (down[w])
+    );
   end
 
   // Carry of the symbols past the beat into the next step. A last beat has no
@@ -112,21 +145,19 @@ module mlsd_reliability
         carry_up[i] <= 4'd15;
         carry_down[i] <= 4'd15;
       end
-    end else if (min_valid) begin
+    end else if (part_valid) begin
       for (int i = 0; i < 3; i++) begin
-        carry_up[i] <= min_up[8+i];
-        carry_down[i] <= min_down[8+i];
+        carry_up[i] <= up[8+i];
+        carry_down[i] <= down[8+i];
       end
     end
   end
 
-  // Bit routing, Gray code and zero count
+  // Bit routing and Gray code
   logic [15:0] hard;
   logic [63:0] reliability;
-  logic [4:0]  zeros;
 
   always_comb begin
-    zeros = '0;
     for (int i = 0; i < 8; i++) begin
       logic [1:0] level;
       logic [3:0] best_up;
@@ -134,9 +165,9 @@ module mlsd_reliability
       logic [3:0] msb;
       logic [3:0] lsb;
 
-      level = min_levels[2*i +: 2];
-      best_up = min_up[i];
-      best_down = min_down[i];
+      level = part_levels[2*i +: 2];
+      best_up = up[i];
+      best_down = down[i];
       if (i < 3) begin
         if (carry_up[i] < best_up) begin
           best_up = carry_up[i];
@@ -157,13 +188,42 @@ module mlsd_reliability
       hard[2*i +: 2] = {level[1], level[1] ^ level[0]};
       reliability[8*i +: 4] = lsb;
       reliability[8*i+4 +: 4] = msb;
-      zeros = zeros + 5'(lsb == 4'd0) + 5'(msb == 4'd0);
+    end
+  end
+
+  // Routed beat registers
+  logic        route_valid;
+  logic [15:0] route_hard;
+  logic [63:0] route_rel;
+  logic        route_start;
+  logic        route_tag;
+  logic [4:0]  zeros;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      route_valid <= 1'b0;
+    end else begin
+      route_valid <= part_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    route_hard <= hard;
+    route_rel <= reliability;
+    route_start <= part_start;
+    route_tag <= part_tag;
+  end
+
+  always_comb begin
+    zeros = '0;
+    for (int j = 0; j < 16; j++) begin
+      zeros = zeros + 5'(route_rel[4*j +: 4] == 4'd0);
     end
   end
 
   // Output flops, low between beats
   always_ff @(posedge clk) begin
-    if (rst || !min_valid) begin
+    if (rst || !route_valid) begin
       out_valid <= 1'b0;
       out_start <= 1'b0;
       out_hard <= '0;
@@ -172,14 +232,14 @@ module mlsd_reliability
       zero_count <= '0;
     end else begin
       out_valid <= 1'b1;
-      out_start <= min_start;
-      out_hard <= hard;
-      out_rel <= reliability;
-      out_tag <= min_tag;
+      out_start <= route_start;
+      out_hard <= route_hard;
+      out_rel <= route_rel;
+      out_tag <= route_tag;
       zero_count <= zeros;
     end
   end
 
-  assign busy = min_valid || out_valid;
+  assign busy = part_valid || route_valid || out_valid;
 
 endmodule

@@ -6,11 +6,7 @@
   localparam int C_TAP0 = 2;
   localparam int C_TAP63 = 3;
   localparam int C_TAP45 = 4;
-  localparam int C_EVENTS = 5;
-  localparam int C_CLIP = 6;
   localparam int C_SINGLE = 7;
-  localparam int C_MINUS = 8;
-  localparam int C_TAP56 = 9;
 
   localparam logic [31:0] IDLE_DEFAULT = 32'h0000_4000;
 
@@ -281,7 +277,8 @@
     drain(0);
     wait_settled();
 
-    // presetn alone in traffic, with a write in the first pclk cycle after it rises
+    // presetn alone in traffic, with a read in the first pclk cycle after it rises; the counters
+    // then read their reset value or a snapshot, never more than the count.
     e = send(2);
     wait (entries > e && marker_seen[1]);
     @(negedge pclk);
@@ -290,9 +287,12 @@
       presetn_pulse(PRESETN_MIN_NS);
       begin
         @(posedge presetn);
-        apb_access(1'b1, ADDR_TAP, 32'h15, data, error, 1'b1);
-        if (error !== 1'b0) fail("write in the first pclk cycle after presetn rose: pslverr");
+        apb_access(1'b0, ADDR_FRAMING, '0, data, error, 1'b1);
+        if (error !== 1'b0 || int'(data) > framing_count) begin
+          fail($sformatf("first read after presetn: FRAMING %0d, pslverr %0d, count %0d", data, error, framing_count));
+        end
         expect_counters_or_zero();
+        apb_write(ADDR_TAP, 32'h15);
       end
     join
     expect_switch(e, 0, presetn_release, RESET_HOLD);

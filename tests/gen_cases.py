@@ -48,8 +48,9 @@ CONFIGS = [
     config(8, 0, [0x01] + [0x00] * 7),
     config(32, 1, [0x03, 0x0D, 0x07, 0x1D, 0x37, 0xDD, 0x77, 0x31]),
     config(56, 2, model.EVENT_DEFAULTS),
+    config(32, 0, model.EVENT_DEFAULTS),
 ]
-C_DEFAULT, C_TAP20, C_TAP0, C_TAP63, C_TAP45, C_EVENTS, C_CLIP, C_SINGLE, C_MINUS, C_TAP56 = range(len(CONFIGS))
+C_DEFAULT, C_TAP20, C_TAP0, C_TAP63, C_TAP45, C_EVENTS, C_CLIP, C_SINGLE, C_MINUS, C_TAP56, C_FINE = range(len(CONFIGS))
 
 
 # Stimulus helpers
@@ -361,6 +362,8 @@ def events():
     targets = [8 * beat + position for beat in range(0, 160) for position in (0, 3, 4, 5, 6, 7)]
     case.stream(near_events(160, 45, 1209, targets, CONFIGS[C_CLIP].events), [C_CLIP])
     case.stream(near_events(160, 32, 1210, targets, CONFIGS[C_MINUS].events), [C_MINUS])
+    case.stream(channel_beats(200, 32, 11.0, 1211, every(16, 200)), [C_FINE])
+    case.stream(channel_beats(200, 32, 9.0, 1212, every(16, 200)), [C_DEFAULT])
     return case
 
 

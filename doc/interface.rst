@@ -106,15 +106,15 @@ offset name       type  reset   fields
 0x024  EVENT1     RW    0x0D    [+1, -1]
 0x028  EVENT2     RW    0x1D    [+1, -1, +1]
 0x02C  EVENT3     RW    0xDD    [+1, -1, +1, -1]
-0x030  EVENT4     RW    0x05    [+1, +1]
-0x034  EVENT5     RW    0x31    [+1, 0, -1]
+0x030  EVENT4     RW    0x05    [+1, +1] (NUM_EVENTS of 5 or more)
+0x034  EVENT5     RW    0x31    [+1, 0, -1] (NUM_EVENTS of 6 or more)
 0x038  EVENT6     RW    0x15    [+1, +1, +1] (NUM_EVENTS of 7 or more)
 0x03C  EVENT7     RW    0x11    [+1, 0, +1] (NUM_EVENTS of 8)
 0x040  FRAMING    RO    0       15:0 framing errors, saturating
 0x044  ZERO_REL   RO    0       31:0 output bits rated 0, saturating
 ====== ========== ===== ======= ==============================================
 
-EVENTn exists for n below NUM_EVENTS (6 in this design). Its bits 2j+1:2j give
+EVENTn exists for n below NUM_EVENTS (4 in this design). Its bits 2j+1:2j give
 step j: 00 is 0, 01 is +1, 11 is -1; 10 is reserved, reads back as written and
 acts as 0. Bits above the fields read 0. ``STATUS`` reads 0x4 in normal
 operation once the reset transfers are done. ``COMMIT`` and ``CLEAR`` read 0.

@@ -2,7 +2,7 @@ package mlsd_pkg;
 
   // Sizes
   localparam int NUM_ENGINES = 10;
-  localparam int NUM_EVENTS = 6;
+  localparam int NUM_EVENTS = 4;
 
   // Timing of the engine record output and the ordered reader
   localparam int ENGINE_RECORD_DELAY = 57;

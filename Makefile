@@ -13,7 +13,7 @@ export TMPDIR := /tmp
 RTL_FILES = $(shell $(PYTHON) flow/design_files.py design.json)
 CONFIG := flow/config.tcl flow/config.mk
 
-.PHONY: all synth floorplan pdn place ci-flow check-floorplan check-floorplan-negative early ci clean FORCE
+.PHONY: all synth floorplan pdn place ci-flow check-floorplan check-floorplan-negative early ci ci-function ci-implementation clean FORCE
 
 all: place
 
@@ -99,10 +99,18 @@ ci-flow: $(BUILD)/global_place.odb check-floorplan-negative
 early: $(BUILD)/place.odb
 	$(SIGNOFF) run signoff/mlsd.toml --early $(BUILD)/place.odb
 
-ci: ci-flow
+# CI: the cases and the model first, then the sign-off function checks and
+# the flow through global placement side by side
+ci:
+	$(PYTHON) tests/gen_cases.py --check
 	$(PYTHON) -m pytest -q tests
-	$(SIGNOFF) run signoff/mlsd.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/mlsd.toml --early $(BUILD)/global_place.odb
+	$(MAKE) -j2 ci-function ci-implementation
+
+ci-function:
+	$(SIGNOFF) run signoff/mlsd.toml -j 6 --only lock,design,bench,mutants --out build/signoff/function
+
+ci-implementation: ci-flow
+	$(SIGNOFF) run signoff/mlsd.toml -j 3 --early $(BUILD)/global_place.odb
 
 clean:
 	rm -rf $(BUILD) build/flow

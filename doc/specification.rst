@@ -757,5 +757,30 @@ leave margin over that and match the three pclk cycles that rst_n needs.
 Sizes, floorplan and clocking
 -----------------------------
 
+The planned size of about 50,000 cells does not hold. The first synthesis
+(run record ``runs/synth-01.rst``) counted 139,715 cells at six events, and
+with NUM_EVENTS set to 4, the smallest count the plan allows, the block
+counts 113,731 cells (``runs/synth-02.rst``):
+
+====================== ======== ======== ===========
+unit                   cells    flops    area (um2)
+====================== ======== ======== ===========
+ten engines            59,321   7,960    8,061
+event stage            32,249   1,849    3,793
+reliability            7,974    358      916
+decision buffer        6,890    1,340    880
+sample buffer          3,542    667      444
+input, control, idle   3,755    798      497
+total                  113,731  12,972   14,590
+====================== ======== ======== ===========
+
+An engine is about 5,900 cells, of which the one-cycle ACS with its
+register exchange is about 2,600 and the branch metrics about 1,700, so
+the ten engines alone exceed the plan's share. Every error event costs about
+6,900 cells in the event stage and the per-bit minimum, against the plan's
+3,000. Nothing is padded or cut to reach the planned figure: the planned
+size of this specification is 114,000 cells with four events, and the
+outline is sized from the measured scan netlist.
+
 The outline, region widths, macro and pin placement and the clock tree are
 derived from the synthesized scan netlist in ``doc/floorplan.rst``.

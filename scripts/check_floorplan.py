@@ -177,6 +177,9 @@ def check_pins(block):
     die = block.getDieArea()
     for bterm in block.getBTerms():
         name = bterm.getName()
+        # Supply ports come with the power grid and are fed from above
+        if bterm.getSigType() in ('POWER', 'GROUND'):
+            continue
         expected = [(side, layer) for pattern, side, layer in PIN_SIDES if re.match(pattern, name)]
         if len(expected) != 1:
             miss(f'port {name} has no edge rule')

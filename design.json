@@ -3,7 +3,7 @@
   "files": ["rtl/mlsd_pkg.sv", "rtl/mlsd.sv", "rtl/mlsd_[!p]*.sv"],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.98, "target_ns": 0.941},
+    {"port": "clk", "period_ns": 0.98, "target_ns": 0.98},
     {"port": "pclk", "period_ns": 5.0, "target_ns": 5.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},

@@ -13,3 +13,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement, so the RTL leaves the scan ports open"
+
+# Modes: functional, and scan shift with both test inputs high
+[[mode]]
+name = "func"
+sdc = ["constraints/mlsd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mlsd_shift.sdc"]

@@ -13,7 +13,7 @@ export TMPDIR := /tmp
 RTL_FILES = $(shell $(PYTHON) flow/design_files.py design.json)
 CONFIG := flow/config.tcl flow/config.mk
 
-.PHONY: all synth floorplan pdn place ci-flow check-floorplan check-floorplan-negative early ci ci-function ci-implementation clean FORCE
+.PHONY: all synth floorplan pdn place ci-flow check-floorplan check-floorplan-negative early ci ci-function ci-implementation picture clean FORCE
 
 all: place
 
@@ -111,6 +111,10 @@ ci-function:
 
 ci-implementation: ci-flow
 	$(SIGNOFF) run signoff/mlsd.toml -j 3 --early $(BUILD)/global_place.odb
+
+# Picture of the placed layout for runs/
+picture: $(BUILD)/place.odb
+	MLSD_PICTURE_DB=$< MLSD_PICTURE=$(BUILD)/place.png $(OPENROAD_PYTHON) flow/layout_picture.py
 
 clean:
 	rm -rf $(BUILD) build/flow

@@ -144,7 +144,8 @@ Findings on the plan
      - high
      - The engine is written for area (shared branch-metric terms, samples
        copied from the read bus instead of a delay line). NUM_EVENTS is set
-       within 4 to 8 after synthesis, and the outline and regions follow the
+       to 4 after the first synthesis, the planned size is corrected to the
+       measured 113,731 cells, and the outline and regions follow the
        measured scan netlist. Nothing is padded or cut.
      - First synthesis run (cells and area by unit)
    * - R13

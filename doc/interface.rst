@@ -66,15 +66,18 @@ Latency
 In a stream without gaps, the latency from the edge that takes beat i to the
 edge at which the same beat is on the output is exactly ``LATENCY`` cycles
 plus the wait for the slot grid, which is 0 to 15 cycles and the same for
-every beat of the stream. The tail latency, from the last beat of a stream to
-its output, is the timeout T plus ``TAIL`` cycles plus the slot wait. The two
-figures are set by the RTL and measured by the testbench:
+every beat of the stream. The beats of the stream's last two sub-blocks are
+the exception, because their windows complete only at the stream end. The
+tail latency, from the last beat of a stream to its output, is the timeout T
+plus ``TAIL`` cycles plus the slot wait; a stream of 16k + 1 beats releases
+two sub-blocks at its end, and the second waits one more slot. The figures
+are set by the RTL and were measured by the testbench at four events:
 
 ========= ========== ==============================================
 figure    cycles     run
 ========= ========== ==============================================
-LATENCY   to measure testbench run ``test=workload``
-TAIL      to measure testbench run ``test=stream_end``
+LATENCY   218        testbench run ``test=workload``
+TAIL      201        testbench run ``test=stream_end``
 ========= ========== ==============================================
 
 APB

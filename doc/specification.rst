@@ -241,9 +241,11 @@ Configuration sets
 Every sub-block carries a one-bit configuration tag from its dispatch. The
 candidates of an event use the tap, event list and clip scale of the sub-block
 that holds the event's start symbol n, including the residuals R and KR that
-the event reads from the following sub-block. A configuration change therefore
-shows first at the first beat of the tagged sub-block, where bits of symbols
-0 to 2 can hold candidates of both sets.
+the event reads from the following sub-block. Two beats around a change
+therefore differ from both pure configurations: the last beat of the old
+sub-block, whose events read residuals of symbols that the new tap decided,
+and the first beat of the tagged sub-block, where bits of symbols 0 to 2 can
+hold candidates of both sets. Every other beat is rated with one set.
 
 Output
 ~~~~~~

@@ -191,24 +191,24 @@ earlier.
 Measured figures
 ----------------
 
-The figures below are measured by the flow and entered here from the run
-records in ``runs/``.
+At four events, from the synthesis synth-02 and the floorplan that CI builds
+from it (build/mlsd/floorplan_report.txt):
 
-=============================== =========================== ================
-figure                          from                        run
-=============================== =========================== ================
-A_cells and area by unit        scan netlist                first synthesis
-                                                            run
-W, H and region widths          formulas above              first synthesis
-                                                            run
-utilization by region           placed design               first placement
-                                                            run
-clk insertion, local skew       clock tree at SS and FF     first clock-tree
-                                                            run
-SRAM clock lead at SS and FF    clock tree                  first clock-tree
-                                                            run
-macro-pin hold at FF, hold      clock tree                  first clock-tree
-buffer count                                                run
-static IR drop per rail         power grid and bump feed    first signoff
-                                                            run
-=============================== =========================== ================
+=============================== ====================== =====================
+figure                          value                  run
+=============================== ====================== =====================
+standard cells, synthesized     14,590.9 um2           synth-02
+scan flop swap                  945.4 um2              synth-02 floorplan
+macros                          3,277.1 um2            synth-02 floorplan
+core at 52%                     241.92 x 149.58 um     synth-02 floorplan
+die                             246.24 x 153.90 um     synth-02 floorplan
+west region                     78.1 um, 52.0%         synth-02 floorplan
+middle region                   70.5 um, 52.0%         synth-02 floorplan
+east region                     93.3 um, 52.0%         synth-02 floorplan
+placed density by region        51.7, 55.3, 50.8%      CI global placement
+=============================== ====================== =====================
+
+The placed figures after detailed placement are in runs/place-02.rst (six
+events). Clock insertion, skew, the SRAM clock lead, macro-pin hold and IR
+drop have not been measured, because the clock tree, routing and the
+sign-off run have not been done yet.

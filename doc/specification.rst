@@ -309,7 +309,9 @@ registers keep their values, a configuration transfer in flight completes
 after the reset, and the pclk domain then re-sends both channels (the last committed set and the IDLE register). Until the
 re-sent configuration is applied, the clk domain runs with the default
 configuration, and it applies the re-sent one at a sub-block boundary like any
-other change.
+other change. FRAMING and ZERO_REL keep their last snapshot while the clk
+domain is in reset, and read 0 once the first snapshot after the reset has
+arrived.
 
 A presetn reset alone returns every APB register to its default and abandons
 a transfer in flight. The pclk domain then sends the defaults, which the clk

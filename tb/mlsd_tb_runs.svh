@@ -514,7 +514,8 @@
     check_counters();
   endtask
 
-  // Framing errors, and a clk reset released in mid-block after which every block start reaches out_start
+  // Framing errors, a clk reset released in mid-block after which every block start reaches out_start,
+  // and FRAMING held through clk resets
   task automatic run_framing();
     int e;
     wait_settled();
@@ -533,6 +534,39 @@
     clear_counters();
     drain();
     check_counters();
+
+    // FRAMING through a clk reset, started at several offsets so that one meets a snapshot on its way
+    for (int step = 0; step < 8; step++) begin
+      void'(send(0));
+      drain(0);
+      framing_through_reset(step * TRANSFER_STEP_NS);
+    end
+    check_counters();
+  endtask
+
+  // A clk reset clears the counter but not its pclk register, so FRAMING must read the count from
+  // before the reset until the clk domain is out of it. The reset is held for ten pclk cycles so
+  // that a read fits inside it.
+  task automatic framing_through_reset(input real offset_ns);
+    logic [31:0] held;
+    logic [31:0] seen;
+    check_counters();
+    apb_read(ADDR_FRAMING, held);
+    if (held == 0) begin
+      fail("FRAMING reads 0 before the clk reset, so the reset has nothing to hold");
+    end
+    #(offset_ns);
+    fork
+      rst_n_pulse(10 * PCLK_PERIOD_NS);
+      begin
+        repeat (4) @(posedge pclk);
+        apb_read(ADDR_FRAMING, seen);
+      end
+    join
+    if (seen !== held) begin
+      fail($sformatf("FRAMING reads %0d in a clk reset, %0d before it", seen, held));
+    end
+    wait_settled();
   endtask
 
   // Register map, reset values, access errors, the collisions of the interface specification, and a

@@ -80,8 +80,13 @@ changes.
 - Clock tree, routing, GDS, the full sign-off run and the project's own
   sign-off scripts (scan shift simulation, idle power, clock slew) are not
   done yet.
-- Five mutants survive the last draw at four events (29 of 30 and 16 of 20
-  caught, against bars of 26 and 14); each needs a better test or a
-  written reason.
+- Four mutants survive the last draw at four events (29 of 30 and 17 of
+  20 caught, against bars of 26 and 14). None can be seen at the ports: an
+  inverted write enable of sample bank 5 only delays each write by one
+  cycle, and no beat is read within 24 cycles of its write; the event
+  stage's clock gate ignoring idle enable changes power only; a row
+  register of sample bank 1 that changes only while its bank is not read;
+  and a counter-clear flag loaded during presetn, which is always
+  overwritten before its request is taken.
 - The RAM wrapper's assertion can fire before reset from a random start,
   which matters to RTL runs from random state only.

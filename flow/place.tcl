@@ -114,15 +114,21 @@ proc check_ci {} {
   }
 }
 check_ci
-
+write_db $build_dir/global_place.odb
+puts "global placement done in [expr {[clock seconds] - $start_time}] s"
 if {$stop_after eq "global"} {
-  write_db $build_dir/global_place.odb
-  puts "global placement done in [expr {[clock seconds] - $start_time}] s"
   exit
 }
 
 # Electrical repair and legalization
 repair_design
+global_connect
+detailed_placement
+estimate_parasitics -placement
+set repair_start_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+
+# Setup repair on the legal placement, then legalize its changes
+repair_timing -setup -skip_last_gasp
 global_connect
 detailed_placement
 optimize_mirroring
@@ -136,6 +142,7 @@ write_db $build_dir/place.odb
 # Reports
 set report [open $build_dir/place_report.txt w]
 puts $report "cells [llength [$block getInsts]], scan flops swapped $swapped"
+puts $report "worst setup slack before repair_timing [format %.1f $repair_start_slack] ps"
 foreach clock {clk pclk} {
   set path [find_timing_paths -path_delay max -path_group $clock]
   puts $report "$clock worst setup slack [format %.1f [get_property $path slack]] ps"

@@ -9,7 +9,7 @@ a programmable list of error events. The output to the soft-decision FEC is
 clock. The block holds 14 `fakeregfile_64x64` macros: an 8-bank sample ring
 and a 6-bank decision ring.
 
-![Placed layout](runs/place-02.png)
+![Placed layout](runs/place-03.png)
 
 The design is not signed off. It has been carried through placement; clock
 tree, routing and the sign-off run have not been done yet.
@@ -18,9 +18,9 @@ tree, routing and the sign-off run have not been done yet.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clk period, base | 980 ps, placed WNS no worse than -49 ps at this stage | placed WNS -115.5 ps (six events) | place-02 |
+| clk period, base | 980 ps, placed WNS no worse than -49 ps at this stage | placed WNS -0.4 ps, TNS -1.1 ps | place-03, 478da4f |
 | clk period, ECO | 941 ps | not started | |
-| pclk | 5 ns | placed WNS +2119 ps | place-02 |
+| pclk | 5 ns | placed WNS +2126 ps | place-03, 478da4f |
 | sustained throughput | 8 symbols a cycle | 8.0 | bench workload, b3290eb |
 | latency, input to output | stated in doc/interface.rst | 222 cycles (218 plus slot wait) | bench workload, b3290eb |
 | size | about 50,000 cells | 113,731 cells at four events | synth-02, b3290eb |
@@ -73,10 +73,8 @@ changes.
 
 ## Open items
 
-- Placed timing misses 980 ps by 115.5 ps (place-02, six events): the ACS
-  loops of the engines and the correlation sum of the event stage. The
-  fixes are listed in runs/place-02.rst. No placement at four events has
-  been recorded yet.
+- Placed timing meets 980 ps within 0.4 ps with ideal clocks (place-03);
+  the clock tree, hold and routed parasitics are not in yet.
 - Clock tree, routing, GDS, the full sign-off run and the project's own
   sign-off scripts (scan shift simulation, idle power, clock slew) are not
   done yet.

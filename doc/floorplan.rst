@@ -208,7 +208,7 @@ east region                     93.3 um, 52.0%         synth-02 floorplan
 placed density by region        51.7, 55.3, 50.8%      CI global placement
 =============================== ====================== =====================
 
-The placed figures after detailed placement are in runs/place-02.rst (six
-events). Clock insertion, skew, the SRAM clock lead, macro-pin hold and IR
+The placed figures after detailed placement at four events are in
+runs/place-03.rst (west 53.0%, middle 56.6%, east 53.2%). Clock insertion, skew, the SRAM clock lead, macro-pin hold and IR
 drop have not been measured, because the clock tree, routing and the
 sign-off run have not been done yet.

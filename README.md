@@ -73,7 +73,8 @@ changes.
 
 ## Open items
 
-- Placed timing meets 980 ps within 0.4 ps with ideal clocks (place-03);
+- Placed timing is 0.4 ps short of 980 ps with ideal clocks (place-03),
+  within the 5% asked before the clock tree;
   the clock tree, hold and routed parasitics are not in yet.
 - Clock tree, routing, GDS, the full sign-off run and the project's own
   sign-off scripts (scan shift simulation, idle power, clock slew) are not

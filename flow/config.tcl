@@ -22,7 +22,7 @@ set macro_name fakeregfile_64x64
 set macro_lef $lef_dir/$macro_name.lef
 set macro_lib $lib_dir/$macro_name.lib
 
-# Liberty by corner (SS 0.63 V 100 C, FF 0.77 V 25 C); the macro has one typical view for both
+# Liberty by corner (SS or FF). The macro has a typical view only.
 proc corner_libs {corner} {
   global lib_dir vt_names
   set libs {}
@@ -35,15 +35,21 @@ proc corner_libs {corner} {
   return $libs
 }
 
-# Cells kept out of mapping and repair. The fractional sizes are hard to reach
-# on M1, and DFFHQx4 has no scan twin.
+# Cells kept out of mapping and repair. The fractional sizes are left out as
+# in the kit's own flow, for pin access, and DFFHQx4 has no scan twin.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
 # Synthesis
-set synth_delay_target 941
-set tie_high {TIEHIx1_ASAP7_75t_L H}
+# ABC's budget is the 941 ps period of the ECO less what its model of a path
+# leaves out: clock-to-output and setup of the flops (about 90 ps), 29.4 ps of
+# uncertainty, the 5% derate and the wires of the placed design. At 941 ps
+# the engines missed by 62 ps before any wire; at 700 ps they start 121 ps
+# ahead for 0.1% more area.
+set clk_target 941
+set synth_delay_target [expr {$clk_target - 241}]
 set abc_driver BUFx2_ASAP7_75t_L
 set abc_load 3.9
+set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 
 # Floorplan
@@ -101,7 +107,7 @@ proc unit_of {name} {
   return top
 }
 
-# Reads a mode's constraints and stops on any warning, such as a name that matches nothing.
+# A mode's constraints, stopping on any warning such as a name that matches nothing
 proc read_constraints {file} {
   utl::teeStringBegin
   read_sdc $file

@@ -109,12 +109,7 @@ dict for {unit area} $unit_area {
   }
   dict set region_area $region [expr {[dict get $region_area $region] + $area}]
 }
-foreach unit [dict get $region_units west] {
-  if {![dict exists $unit_area $unit]} {
-    error "unit $unit not found in the netlist"
-  }
-}
-foreach unit [dict get $region_units east] {
+foreach unit [concat {*}[dict values $region_units]] {
   if {![dict exists $unit_area $unit]} {
     error "unit $unit not found in the netlist"
   }
@@ -310,7 +305,7 @@ if {$pin_count != [llength [$block getBTerms]]} {
 
 # Derivation for the documents
 set report [open $build_dir/floorplan_report.txt w]
-puts $report "standard cells (synthesized)   [format %9.1f [expr {$cell_area - $scan_area}]] um2"
+puts $report "standard cells (logic repaired) [format %9.1f [expr {$cell_area - $scan_area}]] um2"
 puts $report "scan flop swap                 [format %9.1f $scan_area] um2"
 puts $report "macros ([llength [concat $sample_banks $decision_sample_banks $decision_banks]] x $macro_name)   [format %9.1f $macro_area] um2"
 puts $report "total                          [format %9.1f $total_area] um2"

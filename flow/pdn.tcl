@@ -22,7 +22,9 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 3.6 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513 -snap_to_grid
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0 -snap_to_grid
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.0 -offset 2.0 -snap_to_grid
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 10.0 -offset 2.0 -snap_to_grid
+# The M9 straps of one rail stand 8 um apart, so every 16 um bump pad covers
+# at least two of them.
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 8.0 -offset 2.0 -snap_to_grid
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

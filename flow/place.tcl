@@ -58,7 +58,7 @@ read_constraints constraints/mlsd_func.sdc
 
 # Global placement
 # Timing-driven placement rebuffers every net at each of its iterations and
-# takes about an hour here, so the CI run, which only checks the setup,
+# takes half an hour at this size, so the CI run, which only checks the setup,
 # places without it.
 if {$stop_after eq "global"} {
   global_placement -density $place_density
@@ -128,7 +128,7 @@ estimate_parasitics -placement
 set repair_start_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 
 # Setup repair on the legal placement, then legalize its changes
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -repair_tns 100 -max_passes 10
 global_connect
 detailed_placement
 optimize_mirroring

@@ -63,8 +63,8 @@ yosys dfflibmap -liberty $flop_lib {*}$dont_use_args
 yosys opt
 yosys setundef -zero
 
-# ABC sizes for the 941 ps clock against a BUFx2 driver and about four
-# inputs of load. Without these constraints it maps adders as ripple chains.
+# ABC maps for the delay budget of flow/config.tcl and sizes against a BUFx2
+# driver and about four inputs of load.
 set constraint_file $scratch_dir/abc.constr
 set channel [open $constraint_file w]
 puts $channel "set_driving_cell $abc_driver"

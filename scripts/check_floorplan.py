@@ -17,6 +17,7 @@ M4_PITCH_UM = 0.048
 M4_OFFSET_UM = 0.012
 FIRST_PIN_Y_UM = 0.108
 ROUTING_LAYERS = ('M2', 'M7')
+MACRO_STRAPS = 2
 REGIONS = ('west', 'middle', 'east')
 PIN_SIDES = (
     (r'in_|clk$|rst_n$', 'west', 'M4'),
@@ -211,6 +212,34 @@ def check_routing_layers(db, block):
         miss(f'signal routing layers are {found[0]} to {found[1]}, not {ROUTING_LAYERS[0]} to {ROUTING_LAYERS[1]}')
 
 
+def check_macro_straps(block):
+    # Each bank needs M5 straps of both rails across it to reach its M4 supply bars.
+    straps = {'VDD': [], 'VSS': []}
+    for name in straps:
+        net = block.findNet(name)
+        if net is None:
+            miss(f'supply net {name} is missing')
+            continue
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if not box.isVia() and box.getTechLayer().getName() == 'M5':
+                    straps[name].append(box)
+    for inst in block.getInsts():
+        if not inst.getMaster().isBlock():
+            continue
+        macro = inst.getBBox()
+        for name, boxes in straps.items():
+            pins = [iterm.getBBox() for iterm in inst.getITerms() if iterm.getMTerm().getName() == name]
+            if not pins:
+                miss(f'macro {plain(inst.getName())} has no {name} pin')
+                continue
+            bars = pins[0]
+            across = [box for box in boxes if box.xMin() >= macro.xMin() and box.xMax() <= macro.xMax()
+                      and box.yMin() <= bars.yMin() and box.yMax() >= bars.yMax()]
+            if len(across) < MACRO_STRAPS:
+                miss(f'macro {plain(inst.getName())} has {len(across)} {name} straps on M5 across it')
+
+
 def check_scan(block):
     flops = scan = 0
     for inst in block.getInsts():
@@ -249,6 +278,7 @@ def main():
         check_macros(block, boxes)
         check_pins(block)
         check_routing_layers(db, block)
+        check_macro_straps(block)
         check_scan(block)
 
     if misses:

@@ -13,7 +13,7 @@ export TMPDIR := /tmp
 RTL_FILES = $(shell $(PYTHON) flow/design_files.py design.json)
 CONFIG := flow/config.tcl flow/config.mk
 
-.PHONY: all synth floorplan pdn place ci-flow check-floorplan check-floorplan-negative early ci ci-function ci-implementation picture clean FORCE
+.PHONY: all synth floorplan pdn place scan cts grt route final ci-flow check-floorplan check-floorplan-negative early ci ci-function ci-implementation picture clean FORCE
 
 all: place
 
@@ -74,6 +74,58 @@ $(BUILD)/place.odb: $(BUILD)/place.hash
 
 $(BUILD)/global_place.odb: $(BUILD)/place.hash
 	$(call run,global_place,env MLSD_STOP=global $(OPENROAD) flow/place.tcl)
+
+# Port buffers and scan chains
+scan: $(BUILD)/scan.odb
+
+$(BUILD)/scan.hash: $(BUILD)/place.odb FORCE
+	$(call stamp,$(BUILD)/place.odb $(CONFIG) flow/scan.tcl constraints/mlsd_func.sdc)
+
+$(BUILD)/scan.odb: $(BUILD)/scan.hash
+	$(call run,scan,$(OPENROAD) flow/scan.tcl)
+
+# Clock tree
+cts: $(BUILD)/cts.odb
+
+$(BUILD)/cts.hash: $(BUILD)/scan.odb FORCE
+	$(call stamp,$(BUILD)/scan.odb $(CONFIG) flow/corners.tcl flow/cts.tcl constraints/mlsd_func.sdc)
+
+$(BUILD)/cts.odb: $(BUILD)/cts.hash
+	$(call run,cts,$(OPENROAD) flow/cts.tcl)
+
+# Global and detailed routing
+grt: $(BUILD)/grt.odb
+
+$(BUILD)/grt.hash: $(BUILD)/cts.odb FORCE
+	$(call stamp,$(BUILD)/cts.odb $(CONFIG) flow/corners.tcl flow/grt.tcl constraints/mlsd_func.sdc)
+
+$(BUILD)/grt.odb: $(BUILD)/grt.hash
+	$(call run,grt,$(OPENROAD) flow/grt.tcl)
+
+route: $(BUILD)/route.odb
+
+$(BUILD)/route.hash: $(BUILD)/grt.odb FORCE
+	$(call stamp,$(BUILD)/grt.odb $(CONFIG) flow/drt.tcl)
+
+$(BUILD)/route.odb: $(BUILD)/route.hash
+	$(call run,drt,$(OPENROAD) flow/drt.tcl)
+
+# Fill, final database, netlist, parasitics and GDS
+final: $(BUILD)/final.gds
+
+$(BUILD)/final.hash: $(BUILD)/route.odb FORCE
+	$(call stamp,$(BUILD)/route.odb $(CONFIG) flow/corners.tcl flow/final.tcl constraints/mlsd_func.sdc)
+
+$(BUILD)/final.odb: $(BUILD)/final.hash
+	$(call run,final,$(OPENROAD) flow/final.tcl)
+
+KIT := $(FLOW_HOME)/platforms/asap7
+MACRO_LEF := $(KIT)/lef/fakeregfile_64x64.lef
+PYTHON_EXE ?= python3
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/stream_gds.py
+	$(call run,gds,$(PYTHON_EXE) flow/stream_gds.py $(BUILD)/final.def $@ --lyt $(KIT)/KLayout/asap7.lyt \
+	  --lef $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEF) \
+	  --gds $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) --allow-empty 'fakeregfile*')
 
 # Checks
 check-floorplan: $(BUILD)/floorplan.odb $(BUILD)/place.odb

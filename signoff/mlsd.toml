@@ -1,6 +1,17 @@
 # MLSD sign-off configuration; the targets are in the locked limits file
-include = "signoff/mlsd.limits.toml"
+include = ["signoff/mlsd.limits.toml", "signoff/mlsd.bumps.toml"]
 design = "design.json"
+
+[files]
+synth = "build/mlsd/synth.v"
+odb = "build/mlsd/final.odb"
+gds = "build/mlsd/final.gds"
+
+# Power and IR drop over the sustained window of the workload run
+[power]
+workload = "test=workload"
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -1,0 +1,33 @@
+# Slow and fast corners for the stages from the clock tree on
+
+proc read_corners {} {
+  global macro_lib platform_dir
+  source $platform_dir/liberty_suppressions.tcl
+  define_corners slow fast
+  foreach {corner tag} {slow SS fast FF} {
+    foreach lib [corner_libs $tag] {
+      read_liberty -corner $corner $lib
+    }
+    read_liberty -corner $corner $macro_lib
+  }
+}
+
+# Extracted parasitics from the routed layout, or estimated ones before it
+proc set_wire_models {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+  # The platform's clock wire of 51 ohm/um is a lower layer's. The tree is
+  # routed on M4 to M7, so it is estimated as M5.
+  set_wire_rc -clock -layer M5
+}
+
+# Functional constraints with scan_en left free, so that the shift paths
+# from QN to SI get hold repair in the same runs as the functional paths.
+# scan_en itself is static in both modes that are signed off, so its own
+# paths to 13,000 SE pins are not timed here; repair_design still buffers
+# it for slew and capacitance.
+proc read_flow_constraints {} {
+  read_constraints constraints/mlsd_func.sdc
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+}

@@ -13,7 +13,7 @@ export TMPDIR := /tmp
 RTL_FILES = $(shell $(PYTHON) flow/design_files.py design.json)
 CONFIG := flow/config.tcl flow/config.mk
 
-.PHONY: all synth floorplan pdn place scan cts grt route final ci-flow check-floorplan check-floorplan-negative early ci ci-function ci-implementation picture clean FORCE
+.PHONY: all synth floorplan pdn place scan cts grt route final views ci-flow check-floorplan check-floorplan-negative early ci ci-function ci-implementation picture clean FORCE
 
 all: place
 
@@ -126,6 +126,16 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/stream_gds.py
 	$(call run,gds,$(PYTHON_EXE) flow/stream_gds.py $(BUILD)/final.def $@ --lyt $(KIT)/KLayout/asap7.lyt \
 	  --lef $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEF) \
 	  --gds $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) --allow-empty 'fakeregfile*')
+
+# Hand-off views: GDS, LEF, Liberty by corner, netlist, parasitics and constraints
+VIEWS := $(BUILD)/views
+views: $(BUILD)/final.gds
+	@mkdir -p $(VIEWS)
+	$(call run,views_SS,env MLSD_CORNER=SS $(OPENROAD) flow/views.tcl)
+	$(call run,views_TT,env MLSD_CORNER=TT $(OPENROAD) flow/views.tcl)
+	$(call run,views_FF,env MLSD_CORNER=FF $(OPENROAD) flow/views.tcl)
+	cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spef constraints/mlsd_func.sdc constraints/mlsd_shift.sdc $(VIEWS)/
+	@ls $(VIEWS)
 
 # Checks
 check-floorplan: $(BUILD)/floorplan.odb $(BUILD)/place.odb

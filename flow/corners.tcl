@@ -1,5 +1,9 @@
 # Slow and fast corners for the stages from the clock tree on
 
+# The hold margin covers the difference between estimated and extracted
+# parasitics at the fast corner.
+set hold_margin 10
+
 proc read_corners {} {
   global macro_lib platform_dir
   source $platform_dir/liberty_suppressions.tcl

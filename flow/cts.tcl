@@ -64,7 +64,8 @@ detailed_placement
 global_connect
 
 # Tree
-set clock_buffer BUFx12_ASAP7_75t_L
+# SLVT buffers keep the insertion delay of the gated branches under 400 ps.
+set clock_buffer BUFx12_ASAP7_75t_SL
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
@@ -105,12 +106,13 @@ while {[llength $pending]} {
 
 # Bank taps
 # Each bank's two clock pins get a buffer of their own beside them, fed from
-# the tree net whose arrival plus that buffer comes closest to the mean of
-# the bank's neighbouring flops less the lead, with 0.5 ps for each um of
-# distance to favour nearby taps.
-set bank_clock_buffer BUFx4_ASAP7_75t_L
+# the tree net whose arrival comes closest to the mean of the bank's
+# neighbouring flops less the lead and the tap's own delay, with 0.2 ps for
+# each um of distance to favour nearby nets. The tap's delay is guessed
+# first and measured for a second pick.
+set bank_clock_buffer BUFx4_ASAP7_75t_SL
 set bank_lead 80.0
-set tap_delay 20.0
+set tap_delay 40.0
 set neighbour_radius [expr {30 * $dbu}]
 set tap_candidates {}
 foreach net $tree_nets {
@@ -123,7 +125,23 @@ foreach net $tree_nets {
     [arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
 }
 
-set bank_report {}
+proc pick_tap {pin_box target} {
+  global tap_candidates dbu
+  set best ""
+  set best_cost 1e9
+  foreach candidate $tap_candidates {
+    lassign $candidate net x y tap_arrival
+    set distance [expr {(abs($x - [mid_x $pin_box]) + abs($y - [mid_y $pin_box])) / double($dbu)}]
+    set cost [expr {abs($tap_arrival - $target) + 0.2 * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $candidate
+    }
+  }
+  return $best
+}
+
+set bank_taps [dict create]
 foreach bank $banks {
   set box [$bank getBBox]
   set pin_box [[$bank findITerm wclk] getBBox]
@@ -143,18 +161,7 @@ foreach bank $banks {
     error "bank [$bank getName] has no clk flops within 30 um of its clock pins"
   }
   set neighbour_mean [expr {[tcl::mathop::+ {*}$neighbours] / [llength $neighbours]}]
-  set target [expr {$neighbour_mean - $bank_lead - $tap_delay}]
-  set best ""
-  set best_cost 1e9
-  foreach candidate $tap_candidates {
-    lassign $candidate net x y tap_arrival
-    set distance [expr {(abs($x - [mid_x $pin_box]) + abs($y - [mid_y $pin_box])) / double($dbu)}]
-    set cost [expr {abs($tap_arrival - $target) + 0.5 * $distance}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best $candidate
-    }
-  }
+  set best [pick_tap $pin_box [expr {$neighbour_mean - $bank_lead - $tap_delay}]]
   set tap [odb::dbInst_create $block [$db findMaster $bank_clock_buffer] "[$bank getName]_clock_tap"]
   set tap_net [odb::dbNet_create $block "[$bank getName]_clock"]
   $tap_net setSigType CLOCK
@@ -171,10 +178,24 @@ foreach bank $banks {
   }
   $tap setLocation $tap_x [mid_y $pin_box]
   $tap setPlacementStatus PLACED
-  lappend bank_report [list [$bank getName] [llength $neighbours] $neighbour_mean [lindex $best 3]]
+  dict set bank_taps [$bank getName] [list $tap $pin_box [llength $neighbours] $neighbour_mean $best]
 }
 detailed_placement
 global_connect
+estimate_parasitics -placement
+
+# Second pick, with the measured delay from the tap net to the bank's pins
+set bank_report {}
+dict for {name entry} $bank_taps {
+  lassign $entry tap pin_box count neighbour_mean best
+  set overhead [expr {[arrival $name/wclk] - [lindex $best 3]}]
+  set better [pick_tap $pin_box [expr {$neighbour_mean - $bank_lead - $overhead}]]
+  if {[lindex $better 0] ne [lindex $best 0]} {
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect [lindex $better 0]
+  }
+  lappend bank_report [list $name $count $neighbour_mean $overhead]
+}
 estimate_parasitics -placement
 
 # Timing after the tree
@@ -187,9 +208,6 @@ estimate_parasitics -placement
 set tree_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set tree_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
-# The hold margin covers the difference between estimated and extracted
-# parasitics at the fast corner.
-set hold_margin 10
 repair_design
 
 repair_timing -setup -repair_tns 100 -max_passes 10
@@ -236,11 +254,11 @@ foreach clock {clk pclk} {
 }
 
 puts $report "\nbank taps at the slow corner"
-puts $report [format "%-48s %10s %12s %12s %10s" bank neighbours neighbour_ps wclk_ps lead_ps]
+puts $report [format "%-48s %10s %12s %12s %10s %10s" bank neighbours neighbour_ps wclk_ps lead_ps tap_ps]
 foreach entry $bank_report {
-  lassign $entry name count mean tap_arrival
+  lassign $entry name count mean overhead
   set pin_arrival [arrival $name/wclk]
-  puts $report [format "%-48s %10d %12.1f %12.1f %10.1f" $name $count $mean $pin_arrival [expr {$mean - $pin_arrival}]]
+  puts $report [format "%-48s %10d %12.1f %12.1f %10.1f %10.1f" $name $count $mean $pin_arrival [expr {$mean - $pin_arrival}] $overhead]
 }
 
 # Hold at the bank pins, fast corner

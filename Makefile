@@ -13,7 +13,7 @@ export TMPDIR := /tmp
 RTL_FILES = $(shell $(PYTHON) flow/design_files.py design.json)
 CONFIG := flow/config.tcl flow/config.mk
 
-.PHONY: all synth floorplan pdn place scan cts grt route final views ci-flow check-floorplan check-floorplan-negative early ci ci-function ci-implementation picture clean FORCE
+.PHONY: all synth floorplan pdn place scan cts grt route final views ci-flow check-floorplan check-floorplan-negative early ci ci-function ci-implementation picture route-picture signoff fourstate clean FORCE
 
 all: place
 
@@ -177,6 +177,26 @@ ci-implementation: ci-flow
 # Picture of the placed layout for runs/
 picture: $(BUILD)/place.odb
 	MLSD_PICTURE_DB=$< MLSD_PICTURE=$(BUILD)/place.png $(OPENROAD_PYTHON) flow/layout_picture.py
+
+# Sign-off: the signoff command on the final database and GDS, then the
+# project's own checks for what it does not measure. Every part runs, and
+# the target fails if any of them failed.
+SIGNOFF_CORES := 8
+signoff: $(BUILD)/final.gds
+	@failed=""; \
+	$(SIGNOFF) run signoff/mlsd.toml -j $(SIGNOFF_CORES) || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+
+OWN_CHECKS := fourstate
+
+fourstate:
+	bash tests/fourstate/run.sh
+
+# Pictures of the routed layout and of its routing use by tile
+route-picture: $(BUILD)/final.odb
+	MLSD_PICTURE_DB=$< MLSD_PICTURE=$(BUILD)/final.png MLSD_USE_PICTURE=$(BUILD)/final_use.png \
+	  $(OPENROAD_PYTHON) flow/route_picture.py
 
 clean:
 	rm -rf $(BUILD) build/flow

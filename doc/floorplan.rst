@@ -15,51 +15,55 @@ table at the end says which run that is.
 Outline
 -------
 
-The core is a rectangle 1.6 times as wide (west to east) as it is tall, at
-52% starting utilization. The area counted is the standard cells of the scan
-netlist plus the macros:
+The die is a rectangle 1.6 times as wide (west to east) as it is tall. The
+core lies 2.16 um inside it on every side (a multiple of both the row height
+and the M4 pitch) and is sized for 52% starting utilization. The area
+counted is the standard cells of the scan netlist plus the macros:
 
 =========== =============================================================
 quantity    formula
 =========== =============================================================
 A_macro     8.36 um x 28.0 um = 234.08 um2 for one ``fakeregfile_64x64``
 A_core      (A_cells + 14 x A_macro) / 0.52
-W           sqrt(1.6 x A_core), west to east
-H           W / 1.6
+m           2.16 um, the core margin
+H           die height, from (1.6 H - 2m) (H - 2m) = A_core
+W           1.6 H, west to east
 =========== =============================================================
 
 Example. At the planned estimate of 8,000 um2 of cells the macros add
-3,277 um2, so A_core = 11,277 / 0.52 = 21,687 um2, W = 186.3 um and
-H = 116.4 um. A larger engine makes the outline larger. The height also has
-to hold a macro row on each edge and the band between them, so H must stay
-well above 2 x 28 um. At 116.4 um the band is 60.4 um high.
+3,277 um2, so A_core = 11,277 / 0.52 = 21,687 um2, H = 119.9 um and
+W = 191.9 um, with a core of 187.6 x 115.6 um. A larger engine makes the
+outline larger. The height also has to hold a macro row on each edge and
+the band between them, so H must stay well above 2 x 28 um. At this size
+the band is 59.6 um high.
 
 Regions
 -------
 
 The core is cut into three regions by two vertical lines. Each region's
-width is its share of the measured area at 52%:
+width is its share of the measured area at 52% over the core height
+H_c = H - 2m:
 
 =========== ===============================================================
 region      width
 =========== ===============================================================
-west        (A_input + A_sample_buffer + 4 A_engine + 8 A_macro) / (0.52 H)
-middle      (6 A_engine + A_control) / (0.52 H)
+west        (A_input + A_sample_buffer + 4 A_engine + 8 A_macro) / (0.52 H_c)
+middle      (6 A_engine + A_control) / (0.52 H_c)
 east        (A_decision_buffer + A_event + A_reliability + 6 A_macro)
-            / (0.52 H)
+            / (0.52 H_c)
 =========== ===============================================================
 
 A_control is the APB, configuration, counter and idle logic with the root
-clock gates. The three widths add up to W. The west can never be narrower
-than its bank row (63.44 um, see Macros), and when the formula gives less
-the difference is taken from the middle.
+clock gates. The three widths add up to the core width W - 2m. The west can
+never be narrower than its bank row (63.44 um, see Macros), and when the
+formula gives less the difference is taken from the middle.
 
 Example. Take the planned shares of the 8,000 um2: engines 4,000 um2,
 event stage and reliability 3,200 um2, input stage and sample buffer
-400 um2, decision buffer 200 um2 and control 200 um2. With 0.52 H = 60.5 um
-the west is (400 + 1,600 + 1,873) / 60.5 = 64 um, the middle
-(2,400 + 200) / 60.5 = 43 um and the east (200 + 3,200 + 1,404) / 60.5 =
-79 um. The west is then just wider than its bank row. The CI floorplan check
+400 um2, decision buffer 200 um2 and control 200 um2. With 0.52 H_c = 60.1 um
+the west is (400 + 1,600 + 1,873) / 60.1 = 64 um, the middle
+(2,400 + 200) / 60.1 = 43 um and the east (200 + 3,200 + 1,404) / 60.1 =
+80 um. The west is then just wider than its bank row. The CI floorplan check
 holds each region's density, not only the average.
 
 The west band between the two sample rows holds the input stage behind the
@@ -187,6 +191,35 @@ clock-to-output delay covers the remaining 8 ps. Write and address paths
 lose the lead from their setup slack. They have about 600 ps to spare. Read
 paths gain it, since the macro's data (218 ps after its clock) starts
 earlier.
+
+Scan chains
+-----------
+
+Every flop except the first stages of the synchronizers is a scan flop
+(SDFH, swapped in after the power grid). After placement the flow buffers
+the ports and stitches 16 chains by location (flow/scan.tcl):
+
+=========== ====== ===================================================
+chains      clock  order
+=========== ====== ===================================================
+0 to 14     clk    the clk flops are sorted west to east and cut into
+                   15 stripes of equal count. Each chain runs north up
+                   the west half of its stripe and back south down the
+                   east half, so both ends are near the south edge.
+15          pclk   the same order over the pclk flops
+=========== ====== ===================================================
+
+The kit's scan flop has only QN, so every link inverts. Each scan_in pin
+feeds its chain through a port buffer, and the last QN drives the port
+buffer of scan_out in place of the constant that the RTL gives it. A
+synchronizer's first stage takes its own D on SI, so it samples the other
+domain in every mode and is on no chain. The root clock gates pass the
+clock whenever scan_en is high.
+
+The flow times the shift paths from QN to SI together with the functional
+paths by leaving scan_en free in its copy of the func constraints, so that
+hold repair covers them. scan_en itself is static in both signed-off modes,
+and its paths are not timed in the flow.
 
 Measured figures
 ----------------

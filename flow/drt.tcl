@@ -7,9 +7,7 @@ set start_time [clock seconds]
 read_db $build_dir/grt.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] \
-  -output_drc $build_dir/drt_violations.rpt -verbose 1
+detailed_route -output_drc $build_dir/drt_violations.rpt -verbose 1
 
 write_db $build_dir/route.odb
 

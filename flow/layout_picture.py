@@ -1,9 +1,11 @@
 # Picture of a placed database: standard cells coloured by unit, macros grey (openroad -python)
 import os
-import struct
-import zlib
+import sys
 
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from png import write_png  # noqa: E402
 
 WIDTH = 960
 COLOURS = [
@@ -47,10 +49,5 @@ for inst in block.getInsts():
         for x in range(max(x0, 0), min(x1, WIDTH)):
             row[x] = colour
 
-raw = b"".join(b"\x00" + bytes(value for pixel in row for value in pixel) for row in pixels)
-chunks = [(b"IHDR", struct.pack(">IIBBBBB", WIDTH, height, 8, 2, 0, 0, 0)), (b"IDAT", zlib.compress(raw, 9)), (b"IEND", b"")]
-with open(os.environ["MLSD_PICTURE"], "wb") as stream:
-    stream.write(b"\x89PNG\r\n\x1a\n")
-    for kind, data in chunks:
-        stream.write(struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF))
+write_png(os.environ["MLSD_PICTURE"], pixels)
 print("units:", ", ".join(sorted(units)))

@@ -2,8 +2,9 @@ Runs
 ====
 
 Every run of the flow that decided something. Timing is at the SS corner
-with the func constraints and ideal clocks; hold, overflow and DRC are not
-measured before the clock tree and routing. Area is given as the cell count
+with the func constraints, with ideal clocks before the tree and propagated
+clocks after it. Hold is the worst of SS and FF. Overflow and DRC are not
+measured before routing. Area is given as the cell count
 (synthesis: logic and flops; placement: every instance).
 
 ========= ================= ========== ========== ====== ========= ===== ========= ============================
@@ -14,4 +15,7 @@ place-01  detailed place    -433.0 ps  -184.6 ns  --     --        --    157,668
 synth-02  synthesis         --         --         --     --        --    113,731   NUM_EVENTS set to 4
 place-02  detailed place    -115.5 ps  -61.2 ns   --     --        --    145,829   ACS and correlation remain
 place-03  detailed place    -0.4 ps    -1.1 ps    --     --        --    125,792   placed timing within 5%
+place-04  detailed place    -0.0 ps    -0.0 ps    --     --        --    120,554   ABC for 700 ps kept
+cts-01    clock tree        -2.7 ps    -10.9 ps   6.4 ps --        --    128,100   bank taps behind flops
+cts-02    clock tree        -0.4 ps    -0.4 ps    7.7 ps --        --    125,316   SLVT tree, measured taps
 ========= ================= ========== ========== ====== ========= ===== ========= ============================

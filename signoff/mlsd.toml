@@ -2,9 +2,13 @@
 include = ["signoff/mlsd.limits.toml", "signoff/mlsd.bumps.toml"]
 design = "design.json"
 
+# An earlier stage's database can be judged with -D stage=grt
+[vars]
+stage = "final"
+
 [files]
 synth = "build/mlsd/synth.v"
-odb = "build/mlsd/final.odb"
+odb = "build/mlsd/$stage.odb"
 gds = "build/mlsd/final.gds"
 
 # Power and IR drop over the sustained window of the workload run
@@ -33,3 +37,42 @@ sdc = ["constraints/mlsd_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/mlsd_shift.sdc"]
+
+# Crossings between clk and pclk (doc/specification.rst, "Configuration" and "Resets")
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.control_ack", "u_config_sync.control_req", "u_config_sync.detect_ack", "u_config_sync.detect_req", "u_counters.snap_ack", "u_counters.snap_req", "u_config_sync.clk_running"]
+reason = "request and acknowledge levels of the three handshakes, and the clk domain's running flag shown in STATUS, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_pclk_reset_sync.stage1", "u_pclk_reset_sync.stage2"]
+reason = "asynchronous pclk-domain reset pin, released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clk_reset_sync.stage1", "u_clk_reset_sync.stage2"]
+reason = "asynchronous clk-domain reset pin, released through its reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.tap_committed", "u_config_sync.events_committed", "u_config_sync.clip_committed"]
+reason = "committed detection set, held in pclk while its request is pending and copied in clk once the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.timeout_held", "u_config_sync.idle_en_held", "u_config_sync.clear_held"]
+reason = "idle control and counter clear, held in pclk while their request is pending and taken in clk once the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.zero_rel_held", "u_counters.framing_held"]
+reason = "counter snapshot, held in clk while its request is pending and copied in pclk once the synchronized acknowledge arrives"
+
+# Unused bus bits
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word aligned, so the two low address bits are ignored, and no writable field lies above bit 15 (doc/interface.rst, register map)"

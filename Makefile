@@ -13,7 +13,7 @@ export TMPDIR := /tmp
 RTL_FILES = $(shell $(PYTHON) flow/design_files.py design.json)
 CONFIG := flow/config.tcl flow/config.mk
 
-.PHONY: all synth floorplan pdn place scan cts grt route final views ci-flow check-floorplan check-floorplan-negative early ci ci-function ci-implementation picture route-picture signoff fourstate clean FORCE
+.PHONY: all synth floorplan pdn place scan cts grt route final views ci-flow check-floorplan check-floorplan-negative early ci ci-function ci-implementation picture route-picture signoff fourstate scan-shift scan-shift-negative clean FORCE
 
 all: place
 
@@ -169,7 +169,7 @@ ci:
 	$(MAKE) -j2 ci-function ci-implementation
 
 ci-function:
-	$(SIGNOFF) run signoff/mlsd.toml -j 6 --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run signoff/mlsd.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 ci-implementation: ci-flow
 	$(SIGNOFF) run signoff/mlsd.toml -j 3 --early $(BUILD)/global_place.odb
@@ -188,10 +188,19 @@ signoff: $(BUILD)/final.gds
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
-OWN_CHECKS := fourstate
+OWN_CHECKS := fourstate scan-shift
 
 fourstate:
 	bash tests/fourstate/run.sh
+
+# Scan shift simulation of a placed or routed database
+DB ?= $(BUILD)/final.odb
+scan-shift: $(DB)
+	$(PYTHON) scripts/scan_shift.py --work build/scan_sim/$(basename $(notdir $(DB))) $(DB)
+
+# The scan shift check must fail on broken copies of the stitched netlist.
+scan-shift-negative: $(BUILD)/scan.odb
+	PYTHON=$(PYTHON) tests/scan/negative.sh $<
 
 # Pictures of the routed layout and of its routing use by tile
 route-picture: $(BUILD)/final.odb

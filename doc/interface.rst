@@ -173,7 +173,10 @@ APB access while the pclk domain is in reset   waits (apb_pready low) until the 
 clk reset with a transfer in flight            the transfer completes after the reset;
                                                both channels are then re-sent
 presetn reset with a transfer in flight        the transfer is abandoned; the defaults
-                                               are sent after the reset
+                                               are sent after the reset. A set that
+                                               the clk domain has already applied
+                                               stays on the sub-blocks dispatched
+                                               before the defaults arrive
 read and write of one SRAM word in one cycle   never issued; checked by an assertion
                                                in the RAM wrapper
 two engines on one sample read bus             never: each engine has its own cycle

@@ -30,7 +30,9 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/final.spef
+}
 
 set report [open $build_dir/final_report.txt w]
 puts $report "cells [llength [$block getInsts]]"

@@ -40,6 +40,7 @@ module mlsd_tb;
   localparam int SWITCH_LEAD = 20;
   localparam int COMMIT_HOLD = 24;
   localparam int RESET_HOLD = 80;
+  localparam int PENDING_HOLD = 320;
   localparam int CLEAR_HOLD = 40;
   localparam int QUIET = 400;
   localparam int DRAIN_LIMIT = 3000;

@@ -163,7 +163,7 @@
     check_counters();
   endtask
 
-  // presetn alone in mid-traffic and in each cycle of a transfer
+  // presetn alone in mid-traffic, in each cycle of a transfer, after a CLEAR and with a commit pending
   task automatic run_pclk_reset();
     int e;
     wait_settled();
@@ -175,6 +175,12 @@
     expect_defaults();
     wait_settled();
     drain(0);
+    check_counters();
+
+    // A CLEAR cut off by presetn in the next pclk cycle is abandoned, so the counts stay.
+    apb_write(ADDR_CLEAR, 32'h1);
+    presetn_pulse(PRESETN_MIN_NS);
+    wait_settled();
     check_counters();
 
     // The set in flight is dropped and the defaults follow, for either channel.
@@ -191,8 +197,24 @@
       wait_settled();
       expect_defaults();
       void'(send(1 + step));
-      drain(step == 7 ? QUIET : 0);
+      drain(0);
     end
+    check_counters();
+
+    // A commit that has already applied in traffic is still pending when presetn comes. Its
+    // sub-blocks keep the committed set, and the defaults follow once its first beat has left.
+    write_config(C_TAP63);
+    e = send(9);
+    wait (entries > e && marker_seen[1]);
+    apb_write(ADDR_COMMIT, 32'h1);
+    expect_switch(e, 0, access_cycle, COMMIT_HOLD);
+    repeat (60) @(negedge clk);
+    apb_expect(ADDR_STATUS, 32'h5);
+    presetn_pulse(PRESETN_MIN_NS);
+    expect_switch(e, 1, presetn_release, PENDING_HOLD);
+    expect_defaults();
+    wait_settled();
+    drain();
     check_counters();
   endtask
 

@@ -199,6 +199,9 @@ def marker_window(beat, after=220):
 
 AFTER_RESET = (0, 9)
 
+# The defaults that follow a presetn wait until the pending set's first beat has left.
+PENDING_RESET = (6, 29)
+
 
 def workload():
     case = Case("workload")
@@ -246,6 +249,9 @@ def pclk_reset():
     for step in range(8):
         beats, pattern = verify_beats(410 + step)
         case.stream(beats, [C_DEFAULT], gaps=pattern)
+    # A commit applied in traffic and still pending when presetn comes, then the defaults
+    case.stream(channel_beats(480, 32, 5.0, 420, every(64, 480)), [C_DEFAULT, C_TAP63, C_DEFAULT],
+                markers={100: 1}, windows=[marker_window(100), PENDING_RESET])
     return case
 
 

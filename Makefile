@@ -13,7 +13,7 @@ export TMPDIR := /tmp
 RTL_FILES = $(shell $(PYTHON) flow/design_files.py design.json)
 CONFIG := flow/config.tcl flow/config.mk
 
-.PHONY: all synth floorplan pdn place scan cts grt route final views ci-flow check-floorplan check-floorplan-negative early ci ci-function ci-implementation picture route-picture signoff fourstate scan-shift scan-shift-negative clean FORCE
+.PHONY: all synth floorplan pdn place scan cts grt route final views ci-flow check-floorplan check-floorplan-negative early ci ci-function ci-implementation picture route-picture signoff fourstate scan-shift scan-shift-negative slvt-share region-utilization clock-tree-report idle-power own-checks-negative slvt-share-negative region-utilization-negative clock-tree-report-negative idle-power-negative clean FORCE
 
 all: place
 
@@ -188,7 +188,7 @@ signoff: $(BUILD)/final.gds
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
-OWN_CHECKS := fourstate scan-shift
+OWN_CHECKS := fourstate scan-shift slvt-share region-utilization clock-tree-report idle-power
 
 fourstate:
 	bash tests/fourstate/run.sh
@@ -201,6 +201,81 @@ scan-shift: $(DB)
 # The scan shift check must fail on broken copies of the stitched netlist.
 scan-shift-negative: $(BUILD)/scan.odb
 	PYTHON=$(PYTHON) tests/scan/negative.sh $<
+
+# Own checks on the final database: Vt mix, region use, clock tree and idle
+# power. Each has a negative case that must fail.
+OWN_DIR := build/own_checks
+OWN_PYTHON := openroad -python -threads 2 -no_init -exit
+FINAL := $(BUILD)/final
+
+slvt-share: $(FINAL).odb
+	@mkdir -p $(OWN_DIR)
+	$(OWN_PYTHON) scripts/slvt_share.py $< | tee $(OWN_DIR)/slvt_share.log
+
+region-utilization: $(FINAL).odb
+	@mkdir -p $(OWN_DIR)
+	$(OWN_PYTHON) scripts/region_utilization.py $< | tee $(OWN_DIR)/region_utilization.log
+
+clock-tree-report: $(FINAL).odb
+	@mkdir -p $(OWN_DIR)
+	$(OWN_PYTHON) scripts/clock_tree_report.py $< $(FINAL).spef | tee $(OWN_DIR)/clock_tree_report.log
+
+idle-power: $(FINAL).odb
+	@mkdir -p $(OWN_DIR)
+	$(PYTHON) scripts/idle_power.py --database $< --netlist $(FINAL).v --spef $(FINAL).spef \
+	  --work $(OWN_DIR)/power | tee $(OWN_DIR)/idle_power.log
+
+own-checks-negative: slvt-share-negative region-utilization-negative clock-tree-report-negative idle-power-negative
+
+# Every LVT cell swapped to its SLVT twin
+slvt-share-negative: $(FINAL).odb
+	@mkdir -p $(OWN_DIR)/negative
+	@printf '%s\n' 'read_db $<' \
+	  'foreach inst [[ord::get_db_block] getInsts] { if {[regsub {_ASAP7_75t_L$$} [[$$inst getMaster] getName] _ASAP7_75t_SL twin]} { $$inst swapMaster [[ord::get_db] findMaster $$twin] } }' \
+	  'write_db $(OWN_DIR)/negative/slvt.odb' > $(OWN_DIR)/negative/slvt.tcl
+	$(OPENROAD) $(OWN_DIR)/negative/slvt.tcl > $(OWN_DIR)/negative/slvt.log 2>&1
+	@if $(OWN_PYTHON) scripts/slvt_share.py $(OWN_DIR)/negative/slvt.odb > $(OWN_DIR)/negative/slvt_check.log 2>&1; then \
+	  echo "slvt_share passed an all-SLVT design"; exit 1; fi
+	@grep -q 'slvt_share FAIL: SLVT' $(OWN_DIR)/negative/slvt_check.log
+	@echo "slvt_share fails on an all-SLVT design, as it must"
+
+# The middle region's movable cells shifted into the east region
+region-utilization-negative: $(FINAL).odb
+	@mkdir -p $(OWN_DIR)/negative
+	@printf '%s\n' 'read_db $<' 'set block [ord::get_db_block]' \
+	  'foreach region [$$block getRegions] { set box([$$region getName]) [lindex [$$region getBoundaries] 0] }' \
+	  'set shift [expr {[$$box(east) xMin] - [$$box(middle) xMin]}]' \
+	  'foreach inst [$$block getInsts] { lassign [$$inst getLocation] x y; if {[$$inst getPlacementStatus] eq "PLACED" && $$x >= [$$box(middle) xMin] && $$x < [$$box(middle) xMax]} { $$inst setLocation [expr {$$x + $$shift}] $$y } }' \
+	  'write_db $(OWN_DIR)/negative/regions.odb' > $(OWN_DIR)/negative/regions.tcl
+	$(OPENROAD) $(OWN_DIR)/negative/regions.tcl > $(OWN_DIR)/negative/regions.log 2>&1
+	@if $(OWN_PYTHON) scripts/region_utilization.py $(OWN_DIR)/negative/regions.odb > $(OWN_DIR)/negative/regions_check.log 2>&1; then \
+	  echo "region_utilization passed an overfull east region"; exit 1; fi
+	@grep -q 'region_utilization FAIL:' $(OWN_DIR)/negative/regions_check.log
+	@echo "region_utilization fails on an overfull east region, as it must"
+
+# The clock buffer with the most sinks swapped to the weakest buffer, which delays its whole subtree
+clock-tree-report-negative: $(FINAL).odb
+	@mkdir -p $(OWN_DIR)/negative
+	@printf '%s\n' 'read_db $<' 'set most 0' \
+	  'foreach inst [[ord::get_db_block] getInsts] { if {![string match BUF* [[$$inst getMaster] getName]]} { continue }; set net [[$$inst findITerm Y] getNet]; if {$$net ne "NULL" && [$$net getSigType] eq "CLOCK" && [llength [$$net getITerms]] > $$most} { set most [llength [$$net getITerms]]; set slowest $$inst } }' \
+	  '$$slowest swapMaster [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L]' \
+	  'write_db $(OWN_DIR)/negative/clock_tree.odb' > $(OWN_DIR)/negative/clock_tree.tcl
+	$(OPENROAD) $(OWN_DIR)/negative/clock_tree.tcl > $(OWN_DIR)/negative/clock_tree.log 2>&1
+	@if $(OWN_PYTHON) scripts/clock_tree_report.py $(OWN_DIR)/negative/clock_tree.odb $(FINAL).spef > $(OWN_DIR)/negative/clock_tree_check.log 2>&1; then \
+	  echo "clock_tree_report passed a tree with a slow branch"; exit 1; fi
+	@grep -q 'clock_tree clk FAIL' $(OWN_DIR)/negative/clock_tree_check.log
+	@echo "clock_tree_report fails on a tree with a slow branch, as it must"
+
+# Every clock gate held open by its test enable
+idle-power-negative: $(FINAL).odb
+	@mkdir -p $(OWN_DIR)/negative
+	sed -E -f tests/power/open_clock_gates.sed $(FINAL).v > $(OWN_DIR)/negative/gates_open.v
+	@test $$(grep -c "SE(1'b1)" $(OWN_DIR)/negative/gates_open.v) -gt 0
+	@if $(PYTHON) scripts/idle_power.py --database $< --netlist $(OWN_DIR)/negative/gates_open.v --spef $(FINAL).spef \
+	  --work $(OWN_DIR)/negative/power > $(OWN_DIR)/negative/idle_power.log 2>&1; then \
+	  echo "idle_power passed with the clock gates held open"; exit 1; fi
+	@grep -q 'idle_power FAIL: idle' $(OWN_DIR)/negative/idle_power.log
+	@echo "idle_power fails with the clock gates held open, as it must"
 
 # Pictures of the routed layout and of its routing use by tile
 route-picture: $(BUILD)/final.odb

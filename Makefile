@@ -278,9 +278,9 @@ idle-power-negative: $(FINAL).odb
 	@echo "idle_power fails with the clock gates held open, as it must"
 
 # Pictures of the routed layout and of its routing use by tile
-route-picture: $(BUILD)/final.odb
-	MLSD_PICTURE_DB=$< MLSD_PICTURE=$(BUILD)/final.png MLSD_USE_PICTURE=$(BUILD)/final_use.png \
-	  $(OPENROAD_PYTHON) flow/route_picture.py
+route-picture: $(BUILD)/final.gds
+	MLSD_PICTURE_GDS=$< MLSD_LAYER_PROPERTIES=$(KIT)/KLayout/asap7.lyp MLSD_PICTURE=$(BUILD)/final.png \
+	  MLSD_USE_PICTURE=$(BUILD)/final_use.png $(PYTHON_EXE) flow/route_picture.py
 
 clean:
 	rm -rf $(BUILD) build/flow

@@ -788,3 +788,11 @@ outline is sized from the measured scan netlist.
 
 The outline, region widths, macro and pin placement and the clock tree are
 derived from the synthesized scan netlist in ``doc/floorplan.rst``.
+
+RTL freeze
+----------
+
+The RTL was frozen after the first pass of the full design to GDS and
+sign-off (runs/route-01 and runs/signoff-01), which called for no RTL
+change. A later change needs a reason from a report, a review or a failing
+test, and is listed here with that reason. None has been made.

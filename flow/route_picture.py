@@ -1,88 +1,71 @@
-# Pictures of a routed database: wires by layer over the cells, and routing use by tile (openroad -python)
+# Pictures of the routed GDS: the layout, and routing use by tile ($PYTHON_EXE with the klayout module)
 import os
 import sys
 
-import odb
+import klayout.db as db
+import klayout.lay as lay
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from png import write_png  # noqa: E402
 
 WIDTH = 960
 TILE_UM = 4.0
-LAYER_COLOURS = {
-    "M2": (0, 130, 200), "M3": (230, 25, 75), "M4": (60, 180, 75),
-    "M5": (245, 130, 48), "M6": (145, 30, 180), "M7": (70, 200, 200),
-}
+# GDS layer, datatype and track pitch in um of each signal layer
+LAYERS = {"M2": (20, 0.036), "M3": (30, 0.036), "M4": (40, 0.048), "M5": (50, 0.048),
+          "M6": (60, 0.064), "M7": (70, 0.064)}
 
-database = odb.dbDatabase.create()
-odb.read_db(database, os.environ["MLSD_PICTURE_DB"])
-block = database.getChip().getBlock()
-tech = database.getTech()
-dbu = block.getDbUnitsPerMicron()
-die = block.getDieArea()
-scale = WIDTH / die.dx()
-height = int(die.dy() * scale) + 1
-pixels = [[(255, 255, 255)] * WIDTH for _ in range(height)]
+gds = os.environ["MLSD_PICTURE_GDS"]
 
+# Layout
+view = lay.LayoutView()
+view.load_layout(gds)
+view.load_layer_props(os.environ["MLSD_LAYER_PROPERTIES"])
+view.max_hier()
+# Routing layers only, without the cells' insides
+for layer in view.each_layer():
+    layer.visible = layer.source_layer in [number for number, _ in LAYERS.values()] or layer.source_layer == 235
+    layer.dither_pattern = 1
+view.zoom_fit()
+layout = view.cellview(0).layout()
+top = layout.top_cell()
+box = top.bbox()
+height = int(WIDTH * box.height() / box.width())
+view.save_image(os.environ["MLSD_PICTURE"], WIDTH, height)
 
-def paint(box, colour):
-    x0 = int((box[0] - die.xMin()) * scale)
-    x1 = max(x0 + 1, int((box[2] - die.xMin()) * scale))
-    y0 = int((die.yMax() - box[3]) * scale)
-    y1 = max(y0 + 1, int((die.yMax() - box[1]) * scale))
-    for y in range(max(y0, 0), min(y1, height)):
-        row = pixels[y]
-        for x in range(max(x0, 0), min(x1, WIDTH)):
-            row[x] = colour
-
-
-# Cells light grey, macros dark grey
-for inst in block.getInsts():
-    box = inst.getBBox()
-    colour = (90, 90, 90) if inst.getMaster().isBlock() else (225, 225, 225)
-    paint((box.xMin(), box.yMin(), box.xMax(), box.yMax()), colour)
-
-# Signal wires, lower layers first; wire length by tile and layer for the use map
-columns = int(die.dx() / dbu / TILE_UM) + 1
-rows = int(die.dy() / dbu / TILE_UM) + 1
-use = {name: [[0.0] * columns for _ in range(rows)] for name in LAYER_COLOURS}
-shapes = {name: [] for name in LAYER_COLOURS}
-for net in block.getNets():
-    if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
-        continue
-    iterator = odb.dbWireShapeItr()
-    iterator.begin(net.getWire())
-    shape = odb.dbShape()
-    while iterator.next(shape):
-        if shape.isVia():
-            continue
-        layer = shape.getTechLayer().getName()
-        if layer not in shapes:
-            continue
-        box = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
-        shapes[layer].append(box)
-        length = max(box[2] - box[0], box[3] - box[1]) / dbu
-        centre_x = (box[0] + box[2]) / 2 / dbu
-        centre_y = (box[1] + box[3]) / 2 / dbu
-        use[layer][min(int(centre_y / TILE_UM), rows - 1)][min(int(centre_x / TILE_UM), columns - 1)] += length
-for layer in LAYER_COLOURS:
-    for box in shapes[layer]:
-        paint(box, LAYER_COLOURS[layer])
-write_png(os.environ["MLSD_PICTURE"], pixels)
-
-# Use by tile: the fuller layer of each tile, as routed length over track length
-pitches = {name: tech.findLayer(name).getPitch() / dbu for name in LAYER_COLOURS}
-capacity = {name: TILE_UM * TILE_UM / pitches[name] for name in LAYER_COLOURS}
-pixels = [[(255, 255, 255)] * WIDTH for _ in range(height)]
+# Routed length by tile and layer, from the wires in the top cell
+columns = int(box.width() * layout.dbu / TILE_UM) + 1
+rows = int(box.height() * layout.dbu / TILE_UM) + 1
 fullest = 0.0
-for row in range(rows):
-    for column in range(columns):
-        fraction = max(use[name][row][column] / capacity[name] for name in LAYER_COLOURS)
-        fullest = max(fullest, fraction)
-        level = min(1.0, fraction)
-        colour = (int(255 * level), int(255 * (1 - abs(2 * level - 1))), int(255 * (1 - level)))
-        x0 = column * TILE_UM * dbu + die.xMin()
-        y0 = row * TILE_UM * dbu + die.yMin()
-        paint((x0, y0, x0 + TILE_UM * dbu, y0 + TILE_UM * dbu), colour)
+use = [[0.0] * columns for _ in range(rows)]
+for name, (number, pitch) in LAYERS.items():
+    length = [[0.0] * columns for _ in range(rows)]
+    index = layout.find_layer(number, 0)
+    if index is None:
+        sys.exit(f"route_picture: layer {name} not in {gds}")
+    for shape in top.shapes(index).each():
+        # A long wire is shared out over the tiles that it crosses.
+        shape_box = shape.bbox()
+        first_column = max(0, int((shape_box.left - box.left) * layout.dbu / TILE_UM))
+        last_column = min(columns - 1, int((shape_box.right - box.left) * layout.dbu / TILE_UM))
+        first_row = max(0, int((shape_box.bottom - box.bottom) * layout.dbu / TILE_UM))
+        last_row = min(rows - 1, int((shape_box.top - box.bottom) * layout.dbu / TILE_UM))
+        tiles = (last_column - first_column + 1) * (last_row - first_row + 1)
+        share = max(shape_box.width(), shape_box.height()) * layout.dbu / tiles
+        for row in range(first_row, last_row + 1):
+            for column in range(first_column, last_column + 1):
+                length[row][column] += share
+    capacity = TILE_UM * TILE_UM / pitch
+    for row in range(rows):
+        for column in range(columns):
+            use[row][column] = max(use[row][column], length[row][column] / capacity)
+
+scale = WIDTH / columns
+pixels = [[(255, 255, 255)] * WIDTH for _ in range(height)]
+for y in range(height):
+    row = min(rows - 1, int((height - 1 - y) * rows / height))
+    for x in range(WIDTH):
+        level = min(1.0, use[row][min(columns - 1, int(x / scale))])
+        fullest = max(fullest, level)
+        pixels[y][x] = (int(255 * level), int(255 * (1 - abs(2 * level - 1))), int(255 * (1 - level)))
 write_png(os.environ["MLSD_USE_PICTURE"], pixels)
-print(f"fullest tile: {100 * fullest:.0f}% of one layer's tracks")
+print(f"route_picture: fullest {TILE_UM:g} um tile uses {100 * fullest:.0f}% of one layer's tracks")

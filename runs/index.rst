@@ -7,15 +7,18 @@ clocks after it. Hold is the worst of SS and FF. Overflow and DRC are not
 measured before routing. Area is given as the cell count
 (synthesis: logic and flops; placement: every instance).
 
-========= ================= ========== ========== ====== ========= ===== ========= ============================
-run       stage reached     clk WNS    clk TNS    hold   overflow  DRC   cells     decided
-========= ================= ========== ========== ====== ========= ===== ========= ============================
-synth-01  synthesis         --         --         --     --        --    139,715   NUM_EVENTS 6 is too large
-place-01  detailed place    -433.0 ps  -184.6 ns  --     --        --    157,668   event stage re-pipelined
-synth-02  synthesis         --         --         --     --        --    113,731   NUM_EVENTS set to 4
-place-02  detailed place    -115.5 ps  -61.2 ns   --     --        --    145,829   ACS and correlation remain
-place-03  detailed place    -0.4 ps    -1.1 ps    --     --        --    125,792   placed timing within 5%
-place-04  detailed place    -0.0 ps    -0.0 ps    --     --        --    120,554   ABC for 700 ps kept
-cts-01    clock tree        -2.7 ps    -10.9 ps   6.4 ps --        --    128,100   bank taps behind flops
-cts-02    clock tree        -0.4 ps    -0.4 ps    7.7 ps --        --    125,316   SLVT tree, measured taps
-========= ================= ========== ========== ====== ========= ===== ========= ============================
+========== ================= ========== ========== ====== ========= ===== ========= ============================
+run        stage reached     clk WNS    clk TNS    hold   overflow  DRC   cells     decided
+========== ================= ========== ========== ====== ========= ===== ========= ============================
+synth-01   synthesis         --         --         --     --        --    139,715   NUM_EVENTS 6 is too large
+place-01   detailed place    -433.0 ps  -184.6 ns  --     --        --    157,668   event stage re-pipelined
+synth-02   synthesis         --         --         --     --        --    113,731   NUM_EVENTS set to 4
+place-02   detailed place    -115.5 ps  -61.2 ns   --     --        --    145,829   ACS and correlation remain
+place-03   detailed place    -0.4 ps    -1.1 ps    --     --        --    125,792   placed timing within 5%
+place-04   detailed place    -0.0 ps    -0.0 ps    --     --        --    120,554   ABC for 700 ps kept
+cts-01     clock tree        -2.7 ps    -10.9 ps   6.4 ps --        --    128,100   bank taps behind flops
+cts-02     clock tree        -0.4 ps    -0.4 ps    7.7 ps --        --    125,316   SLVT tree, measured taps
+grt-01     global route      -24.4 ps   -620.8 ps  7.7 ps 0         --    125,629   routed without overflow
+route-01   detailed route    -10.8 ps   -134.0 ps  2.5 ps 0         0     120,656   first GDS; repair next
+signoff-01 sign-off          -10.8 ps   -134.0 ps  -21.8  0         0     120,656   misses in signoff/pending
+========== ================= ========== ========== ====== ========= ===== ========= ============================

@@ -13,7 +13,7 @@ export TMPDIR := /tmp
 RTL_FILES = $(shell $(PYTHON) flow/design_files.py design.json)
 CONFIG := flow/config.tcl flow/config.mk
 
-.PHONY: all synth floorplan pdn place scan cts grt route final views ci-flow check-floorplan check-floorplan-negative early ci ci-function ci-implementation picture route-picture signoff fourstate scan-shift scan-shift-negative slvt-share region-utilization clock-tree-report idle-power own-checks-negative slvt-share-negative region-utilization-negative clock-tree-report-negative idle-power-negative clean FORCE
+.PHONY: all synth floorplan pdn place scan cts grt route repair final views ci-flow check-floorplan check-floorplan-negative early ci ci-function ci-implementation picture route-picture signoff fourstate scan-shift scan-shift-negative slvt-share region-utilization clock-tree-report idle-power own-checks-negative slvt-share-negative region-utilization-negative clock-tree-report-negative idle-power-negative clean FORCE
 
 all: place
 
@@ -110,11 +110,20 @@ $(BUILD)/route.hash: $(BUILD)/grt.odb FORCE
 $(BUILD)/route.odb: $(BUILD)/route.hash
 	$(call run,drt,$(OPENROAD) flow/drt.tcl)
 
+# Repair on extracted parasitics, and routing of the touched nets
+repair: $(BUILD)/repair.odb
+
+$(BUILD)/repair.hash: $(BUILD)/route.odb FORCE
+	$(call stamp,$(BUILD)/route.odb $(CONFIG) flow/corners.tcl flow/repair.tcl constraints/mlsd_func.sdc)
+
+$(BUILD)/repair.odb: $(BUILD)/repair.hash
+	$(call run,repair,$(OPENROAD) flow/repair.tcl)
+
 # Fill, final database, netlist, parasitics and GDS
 final: $(BUILD)/final.gds
 
-$(BUILD)/final.hash: $(BUILD)/route.odb FORCE
-	$(call stamp,$(BUILD)/route.odb $(CONFIG) flow/corners.tcl flow/final.tcl constraints/mlsd_func.sdc)
+$(BUILD)/final.hash: $(BUILD)/repair.odb FORCE
+	$(call stamp,$(BUILD)/repair.odb $(CONFIG) flow/corners.tcl flow/final.tcl constraints/mlsd_func.sdc)
 
 $(BUILD)/final.odb: $(BUILD)/final.hash
 	$(call run,final,$(OPENROAD) flow/final.tcl)

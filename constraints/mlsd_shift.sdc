@@ -29,6 +29,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_case_analysis 1 [get_ports scan_en]
 # The tester drives both resets directly past the synchronizers.
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds both resets inactive for the whole shift (Interface
+# document, Scan test), so their recovery and removal are not timed here.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports presetn]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

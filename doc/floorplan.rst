@@ -37,6 +37,12 @@ outline larger. The height also has to hold a macro row on each edge and
 the band between them, so H must stay well above 2 x 28 um. At this size
 the band is 59.6 um high.
 
+The outline was fixed at RTL freeze at 246.24 x 153.90 um (37,896 um2),
+the die that the frozen netlist (runs/synth-02) gave at 52%. From then on
+the floorplan script takes the die from ``flow/config.tcl`` and does not
+recompute it. A later netlist only moves the starting utilization, which
+the floorplan report states.
+
 Regions
 -------
 
@@ -133,31 +139,93 @@ Power grid
 layer       direction  use
 =========== ========== =====================================================
 M1, M2      horizontal rails along the standard-cell rows
-M5          vertical   straps, with one VDD and one VSS strap over every
-                       macro, placed from its queried position so that they
-                       cross all of its M4 supply pins
+M5          vertical   straps over the core, and denser straps over every
+                       bank that cross all of its M4 supply bars
 M6          horizontal straps that join M5 to the mesh
 M7          vertical   straps that join M5 to the mesh
 M8          horizontal power mesh
 M9          vertical   power mesh, under the bumps
 =========== ========== =====================================================
 
-Signals route on M2 to M7, so M8 and M9 carry only power.
+Signals route on M2 to M7, so M8 and M9 carry only power. The strap sizes
+and the bump array follow from the drop budget below.
 
-The static IR check is fed from a bump array over the block, with one bump
-per rail every 50 um. Along a bump row the VDD and VSS bumps alternate
-25 um apart. The outer two rows lie over the bank rows, at y = 14 um and
-y = H - 14 um, and further rows are added between them so that no two rows
-are more than 50 um apart (one at H / 2 for the example size). Each bump is
-given to the check as the points where the M9 straps of its rail pass under
-its 16 um pad. To give every pad at least two points, the M9 straps of one
-rail are at most 8 um apart.
+Power grid and IR budget
+------------------------
 
-The power that the check uses is 1.5 mW for each macro (21 mW for the 14)
-and the standard-cell power of the sustained workload. With the estimated
-20 to 28 mW of cells this is near 2 W/mm2 at the example size. A bank row on the
-core edge is fed from one side only, so it is where the largest drop is
-expected.
+The banks set the grid. The IR check counts each ``fakeregfile_64x64`` at
+its Liberty power on the workload (5.6 mW) plus the 1.5 mW that the limits
+add for it, so the 14 banks draw 100 mW of the 172 mW total and a bank
+draws about 10 mA from each rail. The 246 mA of each rail is fed from
+flip-chip bumps, and a bank's share enters it through its 18 M4 supply bars
+per rail and two-cut V4 vias.
+
+The first routed database dropped 46.4 mV (6.63%) on VDD under
+``u_sample_buffer.gen_bank[0]`` and 46.8 mV (6.68%) on VSS under
+``gen_bank[4]``. Walking the largest current from the bank's supply bars
+towards the nearest bump, with the check's layer resistances, gives the
+budget below for VDD. VSS under ``gen_bank[4]`` is alike up to M7 (20 mV),
+and the other 27 mV is the mesh to a VSS bump 44 um away.
+
+=============================== ======= ====================================
+part of the path                drop    cause
+=============================== ======= ====================================
+M4 supply bars and V4           3.7 mV  bar length to the nearest M5 strap
+M5 straps                       8.2 mV  two 0.12 um straps carry the bank
+V5 (M5 to M6)                   11.6 mV six two-cut vias, up to 2.1 mA each
+M6, V6 and M7                   6.0 mV  one M7 strap over the bank
+V7, M8, V8 and M9 to the bump   16.8 mV nearest VDD bump 42 um away
+total                           46.4 mV
+=============================== ======= ====================================
+
+So we keep the core grid on M5 to M7 as it is and close the gaps where the
+current is. Over every bank (and its halo) the bank grid adds its own
+straps, two to four times as dense as the core straps:
+
+=========== ========================== ==========================
+layer       core, each rail            over a bank, each rail
+=========== ========================== ==========================
+M5          0.12 um, 3.6 um pitch      0.12 um, 1.8 um pitch
+M6          0.288 um, 10.8 um pitch    0.288 um, 2.7 um pitch
+M7          0.544 um, 10.8 um pitch    0.544 um, 4.0 um pitch
+M8          1.6 um, 5.0 um pitch       same
+M9          1.6 um, 5.0 um pitch       same
+=========== ========================== ==========================
+
+A bank then reaches M6 through about 40 V5 vias instead of six, and the
+bank grid joins M7 to M8 directly. M8 and M9 carry no signals, so both are
+drawn at a 5 um pitch for each rail (10 um and 8 um before), which also puts
+two or three straps of each rail under every bump pad.
+
+The bumps form a checkerboard of 16 um pads over the whole die, with the
+rails alternating along each row and from row to row. The outer rows lie
+over the centres of the two bank rows and the outer columns over the
+westmost bank pair and its mirror image, and the rows and columns between
+them are spread evenly at most 27 um apart. At the example size this is 6
+rows 24.3 um apart and 9 columns 25.65 um apart, 27 bumps a rail, so each
+rail has a bump about every 36 um as in a fine-pitch flip-chip array. The
+centre of every bank is within 10 um of a bump of one rail and 25 um of a
+bump of the other. As before, the check is given each bump as the points of
+its M9 straps under the pad.
+
+From the budget we expected about 5 mV from M4 to M7 at a bank and 7 to
+9 mV in the mesh, so 12 to 15 mV on either rail. The IR check was then run
+on the first routed database twice: with the new bumps on the old grid, and
+with the grid rebuilt by this script in place of the old one (the signal
+wiring left as it was, so these are not sign-off figures):
+
+========================= =================== =================== ===========
+grid and bumps            VDD                 VSS                 worst at
+========================= =================== =================== ===========
+old grid, old bumps       46.4 mV (6.63%)     46.8 mV (6.68%)     corner
+                                                                  sample banks
+old grid, new bumps       32.6 mV (4.65%)     31.1 mV (4.44%)     north bank
+                                                                  row
+new grid, new bumps       10.9 mV (1.56%)     9.6 mV (1.37%)      bank rows
+========================= =================== =================== ===========
+
+The new bumps alone leave the bank straps as the bottleneck, and only
+together with the bank grid does the drop come under 3%.
 
 Clock
 -----

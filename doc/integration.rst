@@ -142,6 +142,14 @@ scan shift   1         1           clk and pclk 10 ns
 
 Only these two modes are signed off.
 
+The tester must hold ``rst_n`` and ``presetn`` high for the whole shift. In
+shift, ``test_mode`` takes the synchronizers out of the reset path, so a reset
+pulse would clear the functional registers and the synchronizer stages while
+the chains load. The shift constraints therefore hold both resets at 1 by
+case analysis, and their recovery and removal are timed only in the
+functional mode. A reset may be pulsed between loads, with ``scan_en`` low
+(capture), for at least the minimum low time above.
+
 Views
 -----
 

@@ -303,6 +303,12 @@ no reset. In ``test_mode`` the synchronizers are bypassed so that the tester
 owns reset. The root clock gates are forced open while the clk domain is in
 reset, so the synchronous reset reaches every gated register.
 
+During scan shift the tester holds both resets inactive. With the
+synchronizers bypassed, a reset pulse in shift would clear the registers
+under the chains, so it has no use there, and the shift mode does not time
+the resets' recovery or removal. Resets are pulsed only in capture, between
+loads.
+
 A clk reset alone clears every stream, sub-block, engine, decision and counter
 in flight; the samples in the SRAMs are left but never read again. The pclk
 registers keep their values, a configuration transfer in flight completes

@@ -56,8 +56,10 @@ set tie_low {TIELOx1_ASAP7_75t_L L}
 set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
-set target_utilization 0.52
-set aspect_ratio 1.6
+# The outline is fixed at RTL freeze: 1.6:1, sized at 52% starting
+# utilization of the netlist then (Floorplan document, Outline)
+set die_width 246.240
+set die_height 153.900
 # The margin is a multiple of both the row height and the M4 pitch, so that
 # macros flush with the south core edge have their pins on track.
 set core_margin 2.160

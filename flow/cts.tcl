@@ -63,11 +63,17 @@ foreach inst [$block getInsts] {
 detailed_placement
 global_connect
 
+# The tree builder moves a gate that it may, towards its sinks. Fixed here,
+# the gates stay beside the root and the gated branches start level.
+foreach gate $gates {
+  $gate setPlacementStatus FIRM
+}
+
 # Tree
 # SLVT buffers keep the insertion delay of the gated branches under 400 ps.
 set clock_buffer BUFx12_ASAP7_75t_SL
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 write_db $scratch_dir/cts_tree.odb

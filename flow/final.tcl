@@ -4,7 +4,7 @@ source flow/config.tcl
 source flow/corners.tcl
 set_thread_count $threads
 
-read_db $build_dir/route.odb
+read_db $build_dir/repair.odb
 set block [ord::get_db_block]
 
 # Filler

@@ -67,17 +67,19 @@ foreach inst [$block getInsts] {
 set total_area [expr {$cell_area + $macro_area}]
 
 # Outline
-# The die is 1.6 times as wide as it is tall, and the core inside the margin
-# holds the cells and macros at the target utilization.
-set core_target [expr {$total_area / $target_utilization}]
+# The die is fixed at RTL freeze (1.6:1, sized from the 52% starting
+# utilization of the frozen netlist). A later netlist keeps it and only moves
+# the starting utilization, which the report states.
 set m $core_margin
-set a $aspect_ratio
-set die_height [expr {(2 * $m * ($a + 1) + sqrt(pow(2 * $m * ($a + 1), 2) - 4 * $a * (4 * $m * $m - $core_target))) / (2 * $a)}]
 set rows [expr {round(($die_height - 2 * $m) / $row_height)}]
 set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2 * $m}]
-set core_width [expr {floor(($a * $die_height - 2 * $m) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $m}]
+if {abs($core_height + 2 * $m - $die_height) > 1e-6} {
+  error "die height $die_height is not a whole number of rows inside the margin"
+}
+set core_width [expr {$die_width - 2 * $m}]
+if {abs(round($core_width / $site_width) * $site_width - $core_width) > 1e-6} {
+  error "core width $core_width is not a whole number of sites"
+}
 set core_lx $m
 set core_ly $m
 set core_ux [expr {$m + $core_width}]
@@ -118,7 +120,7 @@ foreach unit [concat {*}[dict values $region_units]] {
 set region_width [dict create]
 set width_sum 0.0
 foreach region {west middle east} {
-  set width [expr {[dict get $region_area $region] / ($target_utilization * $core_height)}]
+  set width [expr {[dict get $region_area $region] / $core_height}]
   dict set region_width $region $width
   set width_sum [expr {$width_sum + $width}]
 }
@@ -309,10 +311,10 @@ puts $report "standard cells (logic repaired) [format %9.1f [expr {$cell_area - 
 puts $report "scan flop swap                 [format %9.1f $scan_area] um2"
 puts $report "macros ([llength [concat $sample_banks $decision_sample_banks $decision_banks]] x $macro_name)   [format %9.1f $macro_area] um2"
 puts $report "total                          [format %9.1f $total_area] um2"
-puts $report "core at [format %.0f [expr {100 * $target_utilization}]]%                   [format %9.1f $core_target] um2"
 puts $report "core                           [format %.3f $core_width] x [format %.3f $core_height] um ($rows rows)"
 puts $report "die                            [format %.3f $die_width] x [format %.3f $die_height] um (ratio [format %.3f [expr {$die_width / $die_height}]])"
-puts $report "utilization over the core      [format %.1f [expr {100 * $total_area / ($core_width * $core_height)}]]%"
+puts $report "die area                       [format %9.1f [expr {$die_width * $die_height}]] um2 (fixed at RTL freeze)"
+puts $report "starting utilization           [format %.1f [expr {100 * $total_area / ($core_width * $core_height)}]]%"
 puts $report ""
 puts $report "region  x from    x to     width   area_um2  utilization"
 foreach region {west middle east} {

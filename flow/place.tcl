@@ -120,6 +120,81 @@ if {$stop_after eq "global"} {
   exit
 }
 
+# High-fanout registers
+# A register inside its loads' box adds no wire length wherever it sits, so
+# the placer leaves it beside its own fan-in, 35 to 110 um from the adders
+# that it feeds (runs/probe-941). Each such register, and every buffer of its
+# tree, is moved to the median of the loads below it before repair.
+set high_fanout 64
+
+proc tree_leaves {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend leaves {*}[tree_leaves $output]
+        continue
+      }
+    }
+    lappend leaves $inst
+  }
+  return $leaves
+}
+
+proc median {values} {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+proc centre_on_leaves {inst net} {
+  set xs {}
+  set ys {}
+  foreach leaf [tree_leaves $net] {
+    if {$leaf eq $inst} {
+      continue
+    }
+    set box [$leaf getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $xs] == 0} {
+    return 0
+  }
+  set box [$inst getBBox]
+  $inst setLocation [expr {[median $xs] - [$box getDX] / 2}] [expr {[median $ys] - [$box getDY] / 2}]
+  set moved 1
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+      set output [[$load findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        incr moved [centre_on_leaves $load $output]
+      }
+    }
+  }
+  return $moved
+}
+
+set centred_registers 0
+set centred_cells 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm QN] getNet]
+  if {$net eq "NULL" || [llength [tree_leaves $net]] < $high_fanout} {
+    continue
+  }
+  incr centred_cells [centre_on_leaves $inst $net]
+  incr centred_registers
+}
+puts "high-fanout registers centred on their loads: $centred_registers, with $centred_cells cells"
+
 # Electrical repair and legalization
 repair_design
 global_connect
@@ -142,6 +217,7 @@ write_db $build_dir/place.odb
 # Reports
 set report [open $build_dir/place_report.txt w]
 puts $report "cells [llength [$block getInsts]], scan flops swapped $swapped"
+puts $report "high-fanout registers centred on their loads $centred_registers ($centred_cells cells)"
 puts $report "worst setup slack before repair_timing [format %.1f $repair_start_slack] ps"
 foreach clock {clk pclk} {
   set path [find_timing_paths -path_delay max -path_group $clock]

@@ -43,6 +43,13 @@ yosys read_slang --top $design --keep-hierarchy --ignore-assertions \
 yosys setattr -unset init
 yosys hierarchy -check -top $design
 
+# Arrays become registers word by word. Merged into wider words, their bits
+# took names that the RTL gives to other bits. A register fed by an array is
+# kept out of the read port (-nordff): merged, it came back as an unnamed flop
+# with its reset moved behind it (bus_valid of the sample buffer).
+yosys proc
+yosys memory -nowiden -nordff
+
 # Generic synthesis, one unit at a time
 # The units under the top keep their hierarchy for the unit report and the
 # floorplan. Everything inside a unit is flattened, so that ABC sees a whole
@@ -53,10 +60,12 @@ yosys synth -top $design -noabc -extra-map +/choices/kogge-stone.v -run fine:che
 yosys chformal -remove
 yosys delete t:\$print
 
-# Flops keep their register names, for equivalence checking.
+# Flops keep their register names, for equivalence checking. The renaming
+# comes after the last optimization of the generic flops, which replaces a
+# flop that it simplifies by one with a new name.
 yosys splitnets
-yosys rename -wire t:\$_*DFF*_
 yosys opt -purge
+yosys rename -wire t:\$_*DFF*_
 
 # Mapping
 yosys dfflibmap -liberty $flop_lib {*}$dont_use_args

@@ -97,6 +97,7 @@ module mlsd_decision_buffer
 
     mlsd_ram_64x64 u_ram (
       .clk   (clk),
+      .rst   (rst),
       .wen   (write_enable),
       .waddr (write_row),
       .wdata (write_data),
@@ -194,6 +195,7 @@ module mlsd_decision_buffer
 
     mlsd_ram_64x64 u_ram (
       .clk   (clk),
+      .rst   (rst),
       .wen   (write_enable),
       .waddr (write_row),
       .wdata ({32'd0, write_levels, write_levels}),

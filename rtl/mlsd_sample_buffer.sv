@@ -93,6 +93,7 @@ module mlsd_sample_buffer
 
     mlsd_ram_64x64 u_ram (
       .clk   (clk),
+      .rst   (rst),
       .wen   (write_enable),
       .waddr (write_row),
       .wdata (write_data),

@@ -13,6 +13,7 @@ import shutil
 import subprocess
 import sys
 import time
+import tomllib
 
 LIMIT_PCT = 15.0
 
@@ -31,6 +32,8 @@ BENCH = 'tb/mlsd_tb.sv'
 BENCH_INCLUDES = ['tb/mlsd_tb_runs.svh']
 POWER_TOP = 'tests/power/mlsd_power_top.sv'
 POWER_SCRIPT = 'tests/power/window_power.tcl'
+LIMITS = 'signoff/mlsd.limits.toml'
+GROUPS = ('clock', 'sequential', 'combinational', 'macro')
 SCOPE = 'mlsd_power_top/bench/dut'
 WINDOWS = (('sustained', 'sustained_start_ns', 'sustained_end_ns'),
            ('idle', 'idle_start_ns', 'idle_end_ns'))
@@ -277,8 +280,13 @@ def measure_power(args, vcds, work):
     run(['openroad', '-no_init', '-threads', str(min(args.jobs, 2)), '-exit', POWER_SCRIPT], log, POWER_SECONDS, env=env)
 
     results = {}
+    groups = {}
     with open(log) as text:
         for line in text:
+            if line.startswith('GROUP '):
+                fields = line.split()
+                groups.setdefault(fields[1], {})[fields[2]] = [float(value) * 1e3 for value in fields[3:]]
+                continue
             if not line.startswith('WINDOW '):
                 continue
             found = re.fullmatch(r'WINDOW (\w+) total_w (\S+) macro_w (\S+) annotated_pct (\S+)\n', line)
@@ -290,7 +298,18 @@ def measure_power(args, vcds, work):
             fail(f'no power for the {name} window in {log}')
         if results[name][2] < MIN_ANNOTATED_PCT:
             fail(f'the {name} VCD annotates {results[name][2]:.1f}% of the pins, under {MIN_ANNOTATED_PCT:.0f}%')
-    return results
+        if any(group not in groups.get(name, {}) for group in GROUPS):
+            fail(f'no power by group for the {name} window in {log}')
+    return results, groups
+
+
+def stated_macro_mw():
+    """SRAM power stated for each macro, which the power check adds to Liberty's own."""
+    with open(LIMITS, 'rb') as text:
+        stated = tomllib.load(text).get('power', {}).get('macro_mw', {})
+    if MACRO not in stated:
+        fail(f'{LIMITS} states no power.macro_mw for {MACRO}')
+    return float(stated[MACRO])
 
 
 def main():
@@ -309,7 +328,7 @@ def main():
         if shutil.which(tool) is None:
             fail(f'{tool} is not installed')
     inputs = [args.database, args.netlist, args.design, MACRO_MODEL, PACKAGE, BENCH, POWER_TOP,
-              POWER_SCRIPT] + BENCH_INCLUDES + ([args.spef] if args.spef else [])
+              POWER_SCRIPT, LIMITS] + BENCH_INCLUDES + ([args.spef] if args.spef else [])
     for path in inputs:
         if not os.path.isfile(path):
             fail(f'no file {path}')
@@ -323,7 +342,11 @@ def main():
     models = write_cell_models(netlist_text, tt_libraries(), args.work)
     binary = build_simulation(args.netlist, models, args.work, args.jobs)
     figures, vcds = simulate(binary, args.work, period_ns)
-    power = measure_power(args, vcds, args.work)
+    power, groups = measure_power(args, vcds, args.work)
+    macro_count = len(re.findall(rf'^ +{MACRO} +\S+ *\(', netlist_text, re.M))
+    if macro_count == 0:
+        fail(f'no {MACRO} in {args.netlist}')
+    stated_mw = stated_macro_mw() * macro_count
 
     cells = {name: (total - macro) * 1e3 for name, (total, macro, _) in power.items()}
     if cells['sustained'] <= 0:
@@ -333,6 +356,15 @@ def main():
         print(f'{name:<9} {figures[start_figure]:9.3f} to {figures[end_figure]:9.3f} ns: '
               f'standard cells {cells[name]:8.3f} mW, macros {power[name][1] * 1e3:7.3f} mW, '
               f'{power[name][2]:.1f}% of pins annotated')
+
+    # Split by group in mW, and the sustained total as the power check counts it
+    print(f'{"window":<9} {"group":<13} {"internal":>9} {"switching":>9} {"leakage":>9} {"total":>9}')
+    for name, _, _ in WINDOWS:
+        for group in GROUPS:
+            print(f'{name:<9} {group:<13} ' + ' '.join(f'{value:9.3f}' for value in groups[name][group]))
+    print(f'sustained total {power["sustained"][0] * 1e3:.3f} mW with {macro_count} x {stated_mw / macro_count:.1f} mW '
+          f'stated SRAM power: {power["sustained"][0] * 1e3 + stated_mw:.3f} mW')
+
     parasitics = f'SPEF {args.spef}' if args.spef else 'estimated parasitics'
     verdict = 'PASS' if share <= LIMIT_PCT else 'FAIL'
     print(f'idle_power {verdict}: idle {cells["idle"]:.3f} mW is {share:.1f}% of sustained '

@@ -83,3 +83,10 @@ macro_mw = { fakeregfile_64x64 = 1.5 }
 [[goal]]
 figure = "bench_symbols_per_cycle"
 min = 8.0
+
+# Outline fixed at RTL freeze: 1.6:1 at 52% starting utilization of the scan
+# netlist and macros gives a die of 37,896 um2; about 1.5% either way is allowed
+[[goal]]
+figure = "die_area_um2"
+min = 37300
+max = 38500

@@ -30,25 +30,34 @@ proc report_text {args} {
   return [sta::redirect_string_end]
 }
 
-# Annotated share of the pins. The report gives one count for each source
-# of activity (vcd, constant, ...) and one for the unannotated pins.
+# Annotated share of the connected cell pins, by the origin of the activity
+# that the power is computed with. The VCD reader's own count covers only the
+# pins it found, so it says nothing of the pins it missed.
 proc annotated_pct {} {
-  set report [report_text report_activity_annotation]
   set pins 0
-  set unannotated 0
-  foreach line [split [string trim $report] \n] {
-    if {![regexp {^(\w+)\s+(\d+)$} [string trim $line] -> source count]} {
-      error "cannot read \"$line\" of report_activity_annotation"
+  set annotated 0
+  foreach inst [sta::network_leaf_instances] {
+    if {[$inst liberty_cell] eq "NULL"} {
+      continue
     }
-    incr pins $count
-    if {$source eq "unannotated"} {
-      set unannotated $count
+    foreach pin [get_pins -quiet -of_objects $inst] {
+      if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} {
+        continue
+      }
+      incr pins
+      set origin [lindex [get_property $pin activity] 2]
+      if {$origin in {vcd constant}} {
+        incr annotated
+      } else {
+        incr origins($origin)
+      }
     }
   }
   if {$pins == 0} {
-    error "cannot read report_activity_annotation:\n$report"
+    error "no cell pins with a net"
   }
-  return [expr {100.0 * ($pins - $unannotated) / $pins}]
+  puts "ORIGINS [array get origins]"
+  return [expr {100.0 * $annotated / $pins}]
 }
 
 proc total_of {json} {
@@ -63,7 +72,8 @@ proc total_of {json} {
 foreach {window vcd} $::env(MLSD_POWER_VCDS) {
   read_vcd -scope $::env(MLSD_POWER_SCOPE) $vcd
   set annotated [annotated_pct]
-  set total [total_of [report_text report_power -format json -digits 6]]
+  set json [report_text report_power -format json -digits 6]
+  set total [total_of $json]
   set macro_total 0.0
   set macro_count 0
   foreach {entry value} [regexp -all -inline {"total":\s*([-0-9.e+]+)} [report_text report_power -instances $macros -format json -digits 6]] {
@@ -74,4 +84,16 @@ foreach {window vcd} $::env(MLSD_POWER_VCDS) {
     error "$macro_count power entries for [llength $macros] macros"
   }
   puts "WINDOW $window total_w $total macro_w $macro_total annotated_pct [format %.2f $annotated]"
+
+  # Split by group, as the power check reports it
+  foreach {entry group body} [regexp -all -inline {"(\w+)":\s*\{([^\}]*)\}} $json] {
+    set values {}
+    foreach kind {internal switching leakage total} {
+      if {![regexp "\"$kind\":\\s*(\[-0-9.e+\]+)" $body -> value]} {
+        error "no $kind power for $group in:\n$json"
+      }
+      lappend values $value
+    }
+    puts "GROUP $window [string tolower $group] $values"
+  }
 }

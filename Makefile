@@ -193,7 +193,7 @@ picture: $(BUILD)/place.odb
 SIGNOFF_CORES := 8
 signoff: $(BUILD)/final.gds
 	@failed=""; \
-	$(SIGNOFF) run signoff/mlsd.toml -j $(SIGNOFF_CORES) || failed="$$failed signoff"; \
+	$(SIGNOFF) run signoff/mlsd.toml -j $(SIGNOFF_CORES) --record || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 

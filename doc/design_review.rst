@@ -298,3 +298,65 @@ Design changes from the plan
      - Applying a configuration writes the set of the new tag and flips the
        tag. The old set stays until the first beat of the new tag has left.
      - ``+test=config_change`` and ``+test=idle``
+
+Findings of closure
+-------------------
+
+The first full pass (route-01, signoff-01) was taken apart class by class.
+These findings changed the design or its flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - 
+     - Case
+     - Severity
+     - Fix as built, or reason for none
+     - Covered by
+   * - D1
+     - The ``rtl`` check compared 2,832 registers wrongly. Yosys merged
+       the words of unpacked arrays into wider words and took a register
+       into an array's read port, so netlist bits carried the names of
+       other RTL bits or none at all. The function was right (equiv and
+       gatesim passed).
+     - medium
+     - Arrays are mapped word by word before synthesis
+       (``memory -nowiden -nordff``), and flops are named after the last
+       generic optimization.
+     - runs/rtl-01 (registers item passes on the synthesized netlist)
+   * - D2
+     - At 941 ps the routed base fails 1,227 endpoints (WNS -49.8 ps). The
+       event stage's ``corr_steps`` flops sit 35 to 69 um from their 147
+       to 292 loads, and their buffer trees take up to 329 ps. The same
+       cause gave the 18 slew misses.
+     - high
+     - No RTL change. After global placement every register with 64 or
+       more loads, and each buffer of its tree, is moved to the median of
+       its loads.
+     - runs/probe-941
+   * - D3
+     - Static IR drop of 6.6% under the corner banks. A bank draws about
+       10 mA a rail through two M5 straps and six V5 vias, and the nearest
+       bump was 42 um away.
+     - high
+     - Bank grids with their own M5 to M7 straps, M8 and M9 at a 5 um
+       pitch, and a 27 um bump checkerboard over the whole die (floorplan
+       document, Power grid and IR budget).
+     - IR check on a regridded copy of route-01 (1.56% and 1.37%)
+   * - D4
+     - The tree builder moved the eleven root clock gates from the die
+       centre to their branches, and local skew reached 46.6 ps.
+     - medium
+     - The gates are placed at the die centre and fixed before the tree is
+       built, and the builder balances levels.
+     - scripts/clock_tree_report.py on the next routed database
+   * - D5
+     - Shift-mode removal from ``rst_n`` to the clk reset synchronizer
+       missed by 21.8 ps, since the shift constraints timed a reset pin
+       that the tester never moves in shift.
+     - low
+     - The tester holds both resets inactive during shift (integration
+       notes, Scan), and the shift constraints hold them at 1 by case
+       analysis.
+     - The shift mode of the next sign-off run

@@ -801,4 +801,13 @@ RTL freeze
 The RTL was frozen after the first pass of the full design to GDS and
 sign-off (runs/route-01 and runs/signoff-01), which called for no RTL
 change. A later change needs a reason from a report, a review or a failing
-test, and is listed here with that reason. None has been made.
+test, and is listed here with that reason.
+
+============================== ============================================
+change                         reason
+============================== ============================================
+``mlsd_ram_64x64`` takes the   Its read-write collision assertion fired
+synchronized reset, and its    before the first reset in runs from a random
+assertion starts at the first  start. The port feeds only that simulation
+reset                          check, so the netlist is unchanged.
+============================== ============================================

@@ -14,7 +14,6 @@ set_dont_use $dont_use
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # Parasitics
@@ -49,29 +48,31 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Setup by Vt swap
-# A cell of another Vt has the same footprint and pins, so the swap leaves
-# every wire in place and needs no routing.
-repair_timing -setup -setup_margin 5 -sequence vt_swap -repair_tns 100 -max_passes 10
-set swapped 0
-foreach inst [$block getInsts] {
-  if {[dict exists $masters [$inst getName]] && [dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
-    incr swapped
-  }
-}
+# The global router must be in incremental mode before any cell changes, or
+# it crashes on the change (SIGSEGV in addDirtyNet).
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -start_incremental
 
 # Hold, slew and capacitance
-# Buffers need places and wires, so they are added only where a miss is
-# left. The nets that they touch are then routed again.
+# Buffers need places and wires, so they are added only where the routed
+# parasitics show a miss. This comes before the Vt swaps, because the
+# buffering reads the global routes of every net that it changes.
 set hold_misses [llength [find_timing_paths -path_delay min -group_path_count 1000 -slack_max 0]]
 utl::teeStringBegin
 report_check_types -max_slew -max_capacitance -violators
 set electrical [utl::teeStringEnd]
 set electrical_misses [regexp -all {VIOLATED} $electrical]
-set changed_cells $swapped
-set rerouted 0
-if {$hold_misses > 0 || $electrical_misses > 0} {
-  puts "repair: $hold_misses hold and $electrical_misses slew or capacitance misses left, buffering"
+# Routing the buffers again means a detailed route of the whole routed
+# layout. At this size it grew past 20 GB in the first tenth of its first
+# pass (runs/repair-01), so it runs only when MLSD_REPAIR_BUFFERS is 1, and
+# otherwise the misses are left to sign-off and the report names them.
+set buffers_allowed [expr {[info exists ::env(MLSD_REPAIR_BUFFERS)] && $::env(MLSD_REPAIR_BUFFERS) == 1}]
+set buffering [expr {$buffers_allowed && ($hold_misses > 0 || $electrical_misses > 0)}]
+if {!$buffering && ($hold_misses > 0 || $electrical_misses > 0)} {
+  puts "repair: $hold_misses hold and $electrical_misses slew or capacitance misses left unbuffered"
+}
+if {$buffering} {
+  puts "repair: $hold_misses hold and $electrical_misses slew or capacitance misses, buffering"
   set net_pins [dict create]
   foreach net [$block getNets] {
     set pins {}
@@ -80,20 +81,37 @@ if {$hold_misses > 0 || $electrical_misses > 0} {
     }
     dict set net_pins [$net getName] [lsort $pins]
   }
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-
-  global_route -start_incremental
   repair_design -slew_margin 5 -cap_margin 5
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+}
 
+# Setup by Vt swap
+# A cell of another Vt has the same footprint and pins, so the swap leaves
+# every wire in place.
+repair_timing -setup -setup_margin 5 -sequence vt_swap -repair_tns 100 -max_passes 10
+set swapped 0
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr changed_cells
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr changed_cells
+    if {[regsub {_[A-Z]+$} [dict get $masters $name] {}] eq [regsub {_[A-Z]+$} [[$inst getMaster] getName] {}]} {
+      incr swapped
+    }
+  }
+}
+
+# New and resized cells are legalised and their nets routed again.
+set rerouted 0
+if {$buffering} {
   # Only new and resized cells may move in legalisation.
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] \
-        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        && [regsub {_[A-Z]+$} [dict get $masters $name] {}] eq [regsub {_[A-Z]+$} [[$inst getMaster] getName] {}]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -104,13 +122,7 @@ if {$hold_misses > 0 || $electrical_misses > 0} {
   }
   global_connect
 
-  # Wires of the nets whose pins changed or moved are taken up and routed again.
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-      incr changed_cells
-    }
-  }
+  # Wires of the nets whose pins changed or moved are taken up.
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
       continue
@@ -120,7 +132,8 @@ if {$hold_misses > 0 || $electrical_misses > 0} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
-      if {![dict exists $masters [$inst getName]] || [dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+      if {![dict exists $masters [$inst getName]] || [regsub {_[A-Z]+$} [dict get $masters [$inst getName]] {}] \
+          ne [regsub {_[A-Z]+$} [[$inst getMaster] getName] {}]} {
         set moved 1
       }
     }
@@ -133,8 +146,10 @@ if {$hold_misses > 0 || $electrical_misses > 0} {
       incr rerouted
     }
   }
-  puts "repair: $changed_cells cells added or changed, $rerouted nets to route again"
-  global_route -end_incremental -congestion_report_file $output_dir/repair_congestion.rpt
+}
+puts "repair: $changed_cells cells added or changed ($swapped Vt swaps), $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $output_dir/repair_congestion.rpt
+if {$rerouted > 0} {
   # The router holds the whole routed layout as well, so it runs on fewer
   # threads than the first routing to stay within memory.
   set_thread_count 4
@@ -152,7 +167,7 @@ set after [corner_figures]
 report_check_types -max_slew -max_capacitance -violators > $output_dir/repair_electrical_after.txt
 set report [open $output_dir/repair_report.txt w]
 puts $report "cells [llength [$block getInsts]], Vt swaps $swapped, cells added or changed $changed_cells, nets routed again $rerouted"
-puts $report "misses after the swaps: hold $hold_misses, slew or capacitance $electrical_misses"
+puts $report "misses on the routed parasitics: hold $hold_misses, slew or capacitance $electrical_misses, [expr {$buffering ? "buffered" : "not buffered"}]"
 puts $report [format "%-22s %10s %10s" "" before after]
 foreach label {"slow setup worst" "slow hold worst" "fast setup worst" "fast hold worst" "TNS setup"} \
     was $before now $after {

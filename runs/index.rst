@@ -21,4 +21,11 @@ cts-02     clock tree        -0.4 ps    -0.4 ps    7.7 ps --        --    125,31
 grt-01     global route      -24.4 ps   -620.8 ps  7.7 ps 0         --    125,629   routed without overflow
 route-01   detailed route    -10.8 ps   -134.0 ps  2.5 ps 0         0     120,656   first GDS; repair next
 signoff-01 sign-off          -10.8 ps   -134.0 ps  -21.8  0         0     120,656   misses in signoff/pending
+probe-941  STA, 941 ps      -49.8 ps   -14.6 ns   --     --        --    120,656   no RTL change, place fix
+rtl-01     rtl check         --         --         --     --        --    113,944   arrays mapped word by word
+power-01   power             --         --         --     --        --    120,656   idle figures agree
+repair-01  routed repair     +1.6 ps    0.0 ps     2.5 ps 0         --    125,629   Vt swaps only after routing
+place-05   detailed place    +1.1 ps    0.0 ps     --     --        --    120,616   upstream fixes in one run
+cts-03     clock tree        -1.7 ps    -3.8 ps    5.3 ps --        --    126,461   fixed gates: skew worse
+grt-02     global route      -15.1 ps   -357.4 ps  8.9 ps 0         --    126,814   routed without overflow
 ========== ================= ========== ========== ====== ========= ===== ========= ============================

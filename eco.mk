@@ -1,0 +1,78 @@
+# ECO revision at 941 ps: rounds on a copy of the base's final database
+
+ECO_BUILD := build/mlsd_eco
+ECO_LOGS := $(ECO_BUILD)/logs
+ECO_BASE ?= $(BUILD)/final
+ECO_FINAL := $(ECO_BUILD)/final
+ECO_OPENROAD := openroad -no_init -threads 4 -exit
+ECO_CONFIG = $(CONFIG) flow/corners.tcl eco/session.tcl constraints/mlsd_eco_func.sdc
+ECO_OWN_DIR := $(ECO_BUILD)/own_checks
+
+# Rounds in order; a round reads the database and parasitics of the one before
+ECO_ROUNDS := round1
+ECO_LAST := $(ECO_BUILD)/$(lastword $(ECO_ROUNDS))
+
+.PHONY: eco $(addprefix eco-,$(ECO_ROUNDS)) eco-final eco-count eco-count-negative eco-scan-shift eco-signoff
+
+eco: $(ECO_FINAL).gds
+
+# The run macro logs under LOGS. Private keeps that setting from the base's
+# stages, which these targets may remake.
+$(ECO_BUILD)/%: private LOGS := $(ECO_LOGS)
+
+# Round 1: Vt swaps, timed on the base and then made on a copy of it
+eco-round1: $(ECO_BUILD)/round1.odb
+
+$(ECO_BUILD)/round1.hash: $(ECO_BASE).odb FORCE
+	$(call stamp,$(ECO_BASE).odb $(ECO_BASE).spef $(ECO_CONFIG) eco/round1.tcl eco/apply_swaps.tcl)
+
+$(ECO_BUILD)/round1.odb: $(ECO_BUILD)/round1.hash
+	$(call run,eco_round1,env MLSD_ECO_INPUT=$(ECO_BASE).odb MLSD_ECO_SPEF=$(ECO_BASE).spef MLSD_ECO_OUTPUT=$(ECO_BUILD) $(ECO_OPENROAD) eco/round1.tcl)
+	$(call run,eco_round1_apply,env MLSD_ECO_INPUT=$(ECO_BASE).odb MLSD_ECO_SWAPS=$(ECO_BUILD)/round1_swaps.txt MLSD_ECO_OUTPUT=$@ $(ECO_OPENROAD) eco/apply_swaps.tcl)
+
+# Final database, DEF, netlist, parasitics and GDS from the last round
+eco-final: $(ECO_FINAL).gds
+
+$(ECO_FINAL).odb: $(ECO_LAST).odb eco/final.tcl
+	$(call run,eco_final,env MLSD_ECO_INPUT=$< MLSD_ECO_OUTPUT=$(ECO_BUILD) $(ECO_OPENROAD) eco/final.tcl)
+
+$(ECO_FINAL).gds: $(ECO_FINAL).odb flow/stream_gds.py
+	$(call run,eco_gds,$(PYTHON_EXE) flow/stream_gds.py $(ECO_FINAL).def $@ --lyt $(KIT)/KLayout/asap7.lyt \
+	  --lef $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEF) \
+	  --gds $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) --allow-empty 'fakeregfile*')
+
+# Changed instances and flops over all rounds, against the base
+eco-count: $(ECO_BASE).odb $(ECO_FINAL).odb
+	@mkdir -p $(ECO_OWN_DIR)
+	$(OWN_PYTHON) scripts/eco_count.py $^ --list $(ECO_OWN_DIR)/eco_changes.txt | tee $(ECO_OWN_DIR)/eco_count.log
+
+# Every LVT cell of the base swapped to SLVT, and one flop added
+eco-count-negative: $(ECO_BASE).odb
+	@mkdir -p $(ECO_OWN_DIR)/negative
+	@printf '%s\n' 'read_db $<' 'set block [ord::get_db_block]' \
+	  'foreach inst [$$block getInsts] { if {[regsub {_ASAP7_75t_L$$} [[$$inst getMaster] getName] _ASAP7_75t_SL twin]} { $$inst swapMaster [[ord::get_db] findMaster $$twin] } }' \
+	  'set flop [odb::dbInst_create $$block [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L] eco_negative_flop]' \
+	  '$$flop setLocation 20000 20000' '$$flop setPlacementStatus PLACED' \
+	  'write_db $(ECO_OWN_DIR)/negative/eco_bad.odb' > $(ECO_OWN_DIR)/negative/eco_bad.tcl
+	$(ECO_OPENROAD) $(ECO_OWN_DIR)/negative/eco_bad.tcl > $(ECO_OWN_DIR)/negative/eco_bad.log 2>&1
+	@if $(OWN_PYTHON) scripts/eco_count.py $< $(ECO_OWN_DIR)/negative/eco_bad.odb > $(ECO_OWN_DIR)/negative/eco_count.log 2>&1; then \
+	  echo "eco_count passed a database with every LVT cell swapped and a new flop"; exit 1; fi
+	@grep -q 'eco_count FAIL: .* instances changed, over the limit' $(ECO_OWN_DIR)/negative/eco_count.log
+	@grep -q 'eco_count FAIL: 1 flops added' $(ECO_OWN_DIR)/negative/eco_count.log
+	@echo "eco_count fails on a database over the limit and with a new flop, as it must"
+
+# Scan shift through every chain of the ECO database, in a folder of its own
+eco-scan-shift: $(ECO_FINAL).odb
+	$(PYTHON) scripts/scan_shift.py --work $(ECO_BUILD)/scan_sim $<
+
+# Sign-off of the ECO revision, then the own checks on its final database.
+# The four-state simulation reads only the frozen RTL, so the base's run
+# stands for both revisions.
+ECO_OWN_CHECKS := eco-count eco-scan-shift slvt-share region-utilization clock-tree-report idle-power
+eco-signoff: $(ECO_FINAL).gds
+	@failed=""; \
+	$(SIGNOFF) run signoff/mlsd_eco.toml -j $(SIGNOFF_CORES) --record || failed="$$failed signoff"; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check FINAL=$(ECO_FINAL) OWN_DIR=$(ECO_OWN_DIR) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make eco-signoff: failed:$$failed"; exit 1; fi

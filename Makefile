@@ -13,7 +13,7 @@ export TMPDIR := /tmp
 RTL_FILES = $(shell $(PYTHON) flow/design_files.py design.json)
 CONFIG := flow/config.tcl flow/config.mk
 
-.PHONY: all synth floorplan pdn place scan cts grt route repair final views ci-flow check-floorplan check-floorplan-negative early ci ci-function ci-implementation picture route-picture signoff fourstate scan-shift scan-shift-negative slvt-share region-utilization clock-tree-report idle-power own-checks-negative slvt-share-negative region-utilization-negative clock-tree-report-negative idle-power-negative clean FORCE
+.PHONY: all synth floorplan pdn bumps place scan cts grt route repair final views ci-flow check-floorplan check-floorplan-negative early ci ci-function ci-implementation picture route-picture signoff fourstate scan-shift scan-shift-negative slvt-share region-utilization clock-tree-report idle-power own-checks-negative slvt-share-negative region-utilization-negative clock-tree-report-negative idle-power-negative clean FORCE
 
 all: place
 
@@ -135,6 +135,10 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/stream_gds.py
 	$(call run,gds,$(PYTHON_EXE) flow/stream_gds.py $(BUILD)/final.def $@ --lyt $(KIT)/KLayout/asap7.lyt \
 	  --lef $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEF) \
 	  --gds $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) --allow-empty 'fakeregfile*')
+
+# Bump feed points of the IR check, generated from the power grid and committed
+bumps: $(BUILD)/pdn.odb
+	$(OPENROAD_PYTHON) scripts/bump_sources.py $< signoff/mlsd.bumps.toml
 
 # Hand-off views: GDS, LEF, Liberty by corner, netlist, parasitics and constraints
 VIEWS := $(BUILD)/views

@@ -116,8 +116,12 @@ repair: $(BUILD)/repair.odb
 $(BUILD)/repair.hash: $(BUILD)/route.odb FORCE
 	$(call stamp,$(BUILD)/route.odb $(CONFIG) flow/corners.tcl flow/repair.tcl constraints/mlsd_func.sdc)
 
-$(BUILD)/repair.odb: $(BUILD)/repair.hash
+$(BUILD)/repair.odb: $(BUILD)/repair.hash flow/apply_swaps.tcl
+	@rm -f $(BUILD)/repair_buffered.odb $(BUILD)/repair_swaps.txt
 	$(call run,repair,$(OPENROAD) flow/repair.tcl)
+	$(call run,repair_swaps,env MLSD_SWAP_LIST=$(BUILD)/repair_swaps.txt MLSD_SWAP_OUTPUT=$@ \
+	  MLSD_SWAP_INPUT=$$(if [ -f $(BUILD)/repair_buffered.odb ]; then echo $(BUILD)/repair_buffered.odb; else echo $(BUILD)/route.odb; fi) \
+	  $(OPENROAD) flow/apply_swaps.tcl)
 
 # Fill, final database, netlist, parasitics and GDS
 final: $(BUILD)/final.gds
@@ -199,6 +203,7 @@ signoff: $(BUILD)/final.gds
 	@failed=""; \
 	$(SIGNOFF) run signoff/mlsd.toml -j $(SIGNOFF_CORES) --record || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	$(MAKE) --no-print-directory eco-signoff || failed="$$failed eco-signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 OWN_CHECKS := fourstate scan-shift slvt-share region-utilization clock-tree-report idle-power
@@ -238,7 +243,7 @@ idle-power: $(FINAL).odb
 	$(PYTHON) scripts/idle_power.py --database $< --netlist $(FINAL).v --spef $(FINAL).spef \
 	  --work $(OWN_DIR)/power | tee $(OWN_DIR)/idle_power.log
 
-own-checks-negative: slvt-share-negative region-utilization-negative clock-tree-report-negative idle-power-negative
+own-checks-negative: slvt-share-negative region-utilization-negative clock-tree-report-negative idle-power-negative eco-count-negative
 
 # Every LVT cell swapped to its SLVT twin
 slvt-share-negative: $(FINAL).odb
@@ -297,3 +302,6 @@ route-picture: $(BUILD)/final.gds
 
 clean:
 	rm -rf $(BUILD) build/flow
+
+# ECO revision at 941 ps
+include eco.mk

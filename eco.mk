@@ -24,11 +24,11 @@ $(ECO_BUILD)/%: private LOGS := $(ECO_LOGS)
 eco-round1: $(ECO_BUILD)/round1.odb
 
 $(ECO_BUILD)/round1.hash: $(ECO_BASE).odb FORCE
-	$(call stamp,$(ECO_BASE).odb $(ECO_BASE).spef $(ECO_CONFIG) eco/round1.tcl eco/apply_swaps.tcl)
+	$(call stamp,$(ECO_BASE).odb $(ECO_BASE).spef $(ECO_CONFIG) eco/round1.tcl flow/apply_swaps.tcl)
 
 $(ECO_BUILD)/round1.odb: $(ECO_BUILD)/round1.hash
 	$(call run,eco_round1,env MLSD_ECO_INPUT=$(ECO_BASE).odb MLSD_ECO_SPEF=$(ECO_BASE).spef MLSD_ECO_OUTPUT=$(ECO_BUILD) $(ECO_OPENROAD) eco/round1.tcl)
-	$(call run,eco_round1_apply,env MLSD_ECO_INPUT=$(ECO_BASE).odb MLSD_ECO_SWAPS=$(ECO_BUILD)/round1_swaps.txt MLSD_ECO_OUTPUT=$@ $(ECO_OPENROAD) eco/apply_swaps.tcl)
+	$(call run,eco_round1_apply,env MLSD_SWAP_INPUT=$(ECO_BASE).odb MLSD_SWAP_LIST=$(ECO_BUILD)/round1_swaps.txt MLSD_SWAP_OUTPUT=$@ $(ECO_OPENROAD) flow/apply_swaps.tcl)
 
 # Final database, DEF, netlist, parasitics and GDS from the last round
 eco-final: $(ECO_FINAL).gds

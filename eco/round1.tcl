@@ -74,7 +74,7 @@ if {$slvt_pct > 35.0} {
 
 # Swaps and parasitics
 # The incremental global router takes up the wires of every net on a changed
-# cell, so this session writes no database. eco/apply_swaps.tcl makes the
+# cell, so this session writes no database. flow/apply_swaps.tcl makes the
 # same swaps on a copy of the input, whose wires and parasitics then stand.
 set out [open $output_dir/${round}_swaps.txt w]
 foreach name $swapped {

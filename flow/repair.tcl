@@ -88,9 +88,10 @@ if {$buffering} {
 # Setup by Vt swap
 # A cell of another Vt has the same footprint and pins, so the swap leaves
 # every wire in place.
-repair_timing -setup -setup_margin 5 -sequence vt_swap -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_pin_swap -repair_tns 100 -max_passes 10
 set swapped 0
 set changed_cells 0
+set swaps {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name]} {
@@ -99,6 +100,7 @@ foreach inst [$block getInsts] {
     incr changed_cells
     if {[regsub {_[A-Z]+$} [dict get $masters $name] {}] eq [regsub {_[A-Z]+$} [[$inst getMaster] getName] {}]} {
       incr swapped
+      lappend swaps [list $name [dict get $masters $name] [[$inst getMaster] getName]]
     }
   }
 }
@@ -156,7 +158,19 @@ if {$rerouted > 0} {
   detailed_route -output_drc $output_dir/repair_violations.rpt -verbose 1
 }
 
-write_db $output_dir/repair.odb
+# The incremental global router took up the wires of every net on a swapped
+# cell (runs/repair-01). Without buffering, this session therefore writes
+# only the swaps, and flow/apply_swaps.tcl makes them on a copy of the
+# routed database. With buffering, the router has routed those nets again.
+set swap_list [open $output_dir/repair_swaps.txt w]
+if {$buffering} {
+  write_db $output_dir/repair_buffered.odb
+} else {
+  foreach swap $swaps {
+    puts $swap_list $swap
+  }
+}
+close $swap_list
 
 # Reports
 # A Vt swap leaves the wires, so only rerouted nets call for a new extraction.

@@ -25,8 +25,15 @@ after the swaps failed on a swapped net's global route (RSZ-0074), so the
 stage now starts incremental global routing first and buffers before it
 swaps.
 
-Setup is repaired by Vt swaps alone, which keep every footprint and wire.
-On route-01::
+Setup is repaired by Vt swaps alone, which keep every footprint. The ECO
+work then found that a swap made while the incremental global router is
+active takes up the wires of the cell's nets: a database written from such
+a session had 5,084 nets without wires against 82. So the timing session
+only writes the list of swaps, and flow/apply_swaps.tcl makes them on a
+copy of the routed database in a session with no timer or router. Repair
+also swapped pins in one run despite ``-sequence vt_swap``, which leaves
+wires on the wrong pins, so it now runs with ``-skip_pin_swap``. On
+route-01::
 
     cells 125629, Vt swaps 24, cells added or changed 24, nets routed again 0
     misses on the routed parasitics: hold 0, slew or capacitance 18, not buffered
@@ -34,7 +41,11 @@ On route-01::
     slow setup worst            -10.8        1.6 ps
     fast hold worst               2.5        2.5 ps
     TNS setup                  -134.0        0.0 ps
-    repair took 346 s
+    repair took 362 s
+    apply_swaps: 24 cells swapped
+
+The applied database has the same wires as route.odb (121,605 nets with
+wires, 82 without, 697,819,970 dbu of wire).
 
 The 18 slew misses of route-01 are on the ``corr_steps`` net of probe-941,
 whose cause is fixed in placement for the rebuild, so the stage leaves them

@@ -28,4 +28,5 @@ repair-01  routed repair     +1.6 ps    0.0 ps     2.5 ps 0         --    125,62
 place-05   detailed place    +1.1 ps    0.0 ps     --     --        --    120,616   upstream fixes in one run
 cts-03     clock tree        -1.7 ps    -3.8 ps    5.3 ps --        --    126,461   fixed gates: skew worse
 grt-02     global route      -15.1 ps   -357.4 ps  8.9 ps 0         --    126,814   routed without overflow
+cts-04     clock tree        -1.7 ps    -3.8 ps    4.9 ps --        --    126,146   gates balanced: skew 40 ps
 ========== ================= ========== ========== ====== ========= ===== ========= ============================

@@ -343,14 +343,18 @@ These findings changed the design or its flow.
      - Bank grids with their own M5 to M7 straps, M8 and M9 at a 5 um
        pitch, and a 27 um bump checkerboard over the whole die (floorplan
        document, Power grid and IR budget).
-     - IR check on a regridded copy of route-01 (1.56% and 1.37%)
+     - IR check on a regridded copy of route-01 (1.56% and 1.37%) and
+       on route-02 (signoff-02)
    * - D4
      - The tree builder moved the eleven root clock gates from the die
        centre to their branches, and local skew reached 46.6 ps.
      - medium
      - The gates are placed at the die centre and fixed before the tree is
-       built, and the builder balances levels.
-     - scripts/clock_tree_report.py on the next routed database
+       built. Fixed there, the gated branches came 9 to 50 ps before the
+       ungated registers (73.6 ps of local skew on route-02), so each gate
+       now gets delay buffers ahead of its clock input until the medians
+       meet (40.0 ps at the tree, still over 30 ps).
+     - runs/cts-03, runs/cts-04 and scripts/clock_tree_report.py
    * - D5
      - Shift-mode removal from ``rst_n`` to the clk reset synchronizer
        missed by 21.8 ps, since the shift constraints timed a reset pin
@@ -359,4 +363,4 @@ These findings changed the design or its flow.
      - The tester holds both resets inactive during shift (integration
        notes, Scan), and the shift constraints hold them at 1 by case
        analysis.
-     - The shift mode of the next sign-off run
+     - The shift mode of signoff-02 (no removal miss)

@@ -204,6 +204,8 @@ dict for {name entry} $bank_taps {
 }
 estimate_parasitics -placement
 
+source flow/balance_gates.tcl
+
 # Timing after the tree
 # The constraints are read again with the tree built, so that the port
 # budgets count from the mean arrival at the registers.
@@ -278,6 +280,11 @@ foreach bank $banks {
       }
     }
   }
+}
+puts $report "\nroot gates against the ungated registers' median arrival ([format %.1f $ungated_median] ps)"
+puts $report [format "%-32s %10s %8s %10s" gate lag_ps buffers after_ps]
+dict for {name entry} $gate_report {
+  puts $report [format "%-32s %10.1f %8d %10.1f" $name {*}$entry]
 }
 puts $report "\nworst hold slack at bank input pins (all corners): [format %.1f $bank_hold] ps"
 report_clock_skew

@@ -88,7 +88,10 @@ if {$buffering} {
 # Setup by Vt swap
 # A cell of another Vt has the same footprint and pins, so the swap leaves
 # every wire in place.
-repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_pin_swap -repair_tns 100 -max_passes 10
+# Its last pass upsizes cells even with only vt_swap asked for (three on
+# route-02, which the swap list then lacked), hence -skip_last_gasp.
+repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_pin_swap -skip_last_gasp \
+  -match_cell_footprint -repair_tns 100 -max_passes 10
 set swapped 0
 set changed_cells 0
 set swaps {}

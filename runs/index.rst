@@ -29,5 +29,6 @@ place-05   detailed place    +1.1 ps    0.0 ps     --     --        --    120,61
 cts-03     clock tree        -1.7 ps    -3.8 ps    5.3 ps --        --    126,461   fixed gates: skew worse
 grt-02     global route      -15.1 ps   -357.4 ps  8.9 ps 0         --    126,814   routed without overflow
 cts-04     clock tree        -1.7 ps    -3.8 ps    4.9 ps --        --    126,146   gates balanced: skew 40 ps
-route-02   routed repair     +5.0 ps    0.0 ps     5.4 ps 0         0     126,814   187 Vt swaps; 42 slew pins
+route-02   final database    -7.7 ps    -7.7 ps    5.4 ps 0         0     126,814   3 upsizes lost; 42 slew pins
+signoff-02 sign-off          -7.7 ps    -7.7 ps    5.4 ps 0         0     126,814   rtl, IR, shift now pass
 ========== ================= ========== ========== ====== ========= ===== ========= ============================

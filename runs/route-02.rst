@@ -30,10 +30,19 @@ parasitics, from build/mlsd/repair_report.txt::
 Routed setup came out 10.1 ps worse than the global-route estimate of
 grt-02 (route-01 was 13.6 ps better than its own), and 187 Vt swaps close
 it with 5 ps to spare in the repair session. Three of the 190 changes were
-upsizes, which repair_timing made although it was given only vt_swap. They
-are not in the swap list, so the written database has the 187 swaps only,
-and the "after" figures above include the three upsizes. The sign-off run
-on this database is signoff-02.
+upsizes, which repair_timing made in its last pass although it was given
+only vt_swap. They are not in the swap list, so the written database has
+the 187 swaps only, and the "after" figures above include the three
+upsizes. Without them, the final database misses by one endpoint, from
+build/mlsd/final_report.txt (filler, RCX, both corners)::
+
+    slow  setup worst     -7.7 ps
+    fast  hold  worst      5.4 ps
+    TNS setup -7.7 ps
+
+flow/repair.tcl now runs with -skip_last_gasp and -match_cell_footprint,
+so that every change it makes is in the list; that version has not been
+run yet. The sign-off run on this database is signoff-02.
 
 Slew is worse than in route-01: 42 pins over 0.32 ns at SS, up to
 0.349 ns, 30 of them in engine 3 and 12 in the event stage. The worst

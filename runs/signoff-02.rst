@@ -30,7 +30,11 @@ stage's ``corr_steps`` net to a net in engine 3 and one in the event stage.
 
 Lock, size, design, structure, bench, placement, crossings, coverage,
 equiv, mutants, gatesim, grid, macros, lvs, parasitics, corners, power and
-drc passed. The routing and clocks checks were still running when this record was written.
+drc passed, and so did routing (6 of 6), clocks and goals. The verdict line::
+
+    SIGNOFF FAIL mlsd (not signed off): 25 passed; failed: ir, slack; open: electrical
+
+ir and the removal item failed only on the stale pending rows.
 
 The project's own checks on route-02:
 

@@ -216,7 +216,8 @@ estimate_parasitics -placement
 set tree_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set tree_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
-repair_design
+# Margin for routed parasitics, as at global route
+repair_design -slew_margin 15 -cap_margin 15
 
 repair_timing -setup -repair_tns 100 -max_passes 10
 set after_setup [llength [$block getInsts]]

@@ -29,7 +29,10 @@ set routed_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 # Only the nets that the repairs touch are routed again.
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
-repair_design
+# Routed slews came out up to 9% above the global-route estimate on
+# high-fanout nets (runs/route-02: 349 ps against 320), so slew and
+# capacitance are repaired here with a 15% margin.
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 detailed_placement

@@ -144,15 +144,49 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/stream_gds.py
 bumps: $(BUILD)/pdn.odb
 	$(OPENROAD_PYTHON) scripts/bump_sources.py $< signoff/mlsd.bumps.toml
 
-# Hand-off views: GDS, LEF, Liberty by corner, netlist, parasitics and constraints
-VIEWS := $(BUILD)/views
+# Hand-off views of both revisions: GDS, LEF, Liberty at SS, TT and FF,
+# netlist, parasitics and the constraints of each mode
+.PHONY: eco-views
+VIEWS_OPENROAD := openroad -no_init -threads 4 -exit
+VIEWS_ENV = MLSD_VIEWS_NAME=$(VIEWS_NAME) MLSD_VIEWS_DB=$(VIEWS_FINAL).odb MLSD_VIEWS_SPEF=$(VIEWS_FINAL).spef \
+  MLSD_VIEWS_SDC=$(VIEWS_SDC) MLSD_VIEWS_DIR=$(VIEWS_DIR)
+VIEWS_FILES = $(VIEWS_NAME).gds $(VIEWS_NAME).lef $(VIEWS_NAME)_SS.lib $(VIEWS_NAME)_TT.lib $(VIEWS_NAME)_FF.lib \
+  $(VIEWS_NAME).v $(VIEWS_NAME)_all_corners.spef $(VIEWS_NAME)_func.sdc $(VIEWS_NAME)_shift.sdc
+
+# The kit's extraction rules have one RC corner, so one SPEF serves SS, TT
+# and FF, and its name says so.
+define revision_views
+	@rm -rf $(VIEWS_DIR)
+	@mkdir -p $(VIEWS_DIR)
+	$(call run,views_SS,env MLSD_CORNER=SS $(VIEWS_ENV) $(VIEWS_OPENROAD) flow/views.tcl)
+	$(call run,views_TT,env MLSD_CORNER=TT $(VIEWS_ENV) $(VIEWS_OPENROAD) flow/views.tcl)
+	$(call run,views_FF,env MLSD_CORNER=FF $(VIEWS_ENV) $(VIEWS_OPENROAD) flow/views.tcl)
+	cp $(VIEWS_FINAL).gds $(VIEWS_DIR)/$(VIEWS_NAME).gds
+	cp $(VIEWS_FINAL).v $(VIEWS_DIR)/$(VIEWS_NAME).v
+	cp $(VIEWS_FINAL).spef $(VIEWS_DIR)/$(VIEWS_NAME)_all_corners.spef
+	cp $(VIEWS_SDC) $(VIEWS_DIR)/$(VIEWS_NAME)_func.sdc
+	cp constraints/mlsd_shift.sdc $(VIEWS_DIR)/$(VIEWS_NAME)_shift.sdc
+	@cd $(VIEWS_DIR) && for view in $(VIEWS_FILES); do \
+	  if [ ! -s $$view ]; then echo "views: $$view is missing or empty"; exit 1; fi; done
+	@ls -l $(VIEWS_DIR)
+endef
+
+views: private VIEWS_NAME := mlsd
+views: private VIEWS_FINAL := $(BUILD)/final
+views: private VIEWS_SDC := constraints/mlsd_func.sdc
+views: private VIEWS_DIR := $(BUILD)/views
 views: $(BUILD)/final.gds
-	@mkdir -p $(VIEWS)
-	$(call run,views_SS,env MLSD_CORNER=SS $(OPENROAD) flow/views.tcl)
-	$(call run,views_TT,env MLSD_CORNER=TT $(OPENROAD) flow/views.tcl)
-	$(call run,views_FF,env MLSD_CORNER=FF $(OPENROAD) flow/views.tcl)
-	cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spef constraints/mlsd_func.sdc constraints/mlsd_shift.sdc $(VIEWS)/
-	@ls $(VIEWS)
+	$(revision_views)
+	$(MAKE) --no-print-directory eco-views
+
+# eco.mk comes later, so its names are expanded when the recipe runs.
+eco-views: private VIEWS_NAME := mlsd_eco
+eco-views: private VIEWS_FINAL = $(ECO_FINAL)
+eco-views: private VIEWS_SDC := constraints/mlsd_eco_func.sdc
+eco-views: private VIEWS_DIR = $(ECO_BUILD)/views
+eco-views: private LOGS = $(ECO_LOGS)
+eco-views: eco-final
+	$(revision_views)
 
 # Checks
 check-floorplan: $(BUILD)/floorplan.odb $(BUILD)/place.odb

@@ -97,8 +97,8 @@ Port timing
 -----------
 
 The block is signed off with the following budgets at its ports. They count
-from the mean clock arrival at the block's clock pins. Every output is
-driven by a flop.
+from the mean clock arrival at the block's registers, not from its clk pin.
+Every output is driven by a flop.
 
 ============ ======= ========================= ============ ============= ============
 ports        edge    budget                    at 980 ps    at 941 ps     driver, load
@@ -112,6 +112,85 @@ all ports    any     25% of 10 ns in shift     2.5 ns       2.5 ns        BUFx4,
 The driver is ``BUFx4_ASAP7_75t_L``. In the functional mode, ``rst_n``,
 ``presetn``, ``scan_en`` and ``test_mode`` are timed with the 40% input
 budget.
+
+The budgets hold when the equalizer's and the FEC's port registers are
+clocked at about that mean arrival. The chip's clock tree must therefore
+reach the block's clk pin earlier than those registers by the block's own
+insertion delay, which the Liberty views give at each corner (see Views).
+
+Pins
+----
+
+Every signal pin lies on the die edge, 0.192 um (four M4 tracks) from the
+next, in the order below. Pins on the west and east edges are M4 rectangles
+0.192 um deep and 0.024 um wide, and those on the north and south edges are
+M5 rectangles 0.024 um wide and 0.192 um deep. Positions are pin centres
+from the south-west corner of the 246.24 x 153.90 um die, read from the
+route-02 database.
+
+====== ===== ================================================ ========== ==========
+edge   layer order from the first pin                         first      last
+====== ===== ================================================ ========== ==========
+west   M4    ``in_data[0]`` to ``[63]``, ``rst_n``, ``clk``,  y 70.524   y 83.388
+             ``in_valid``, ``in_start``, south to north
+east   M4    ``out_valid``, ``out_start``, ``out_hard[0]``    y 69.180   y 84.732
+             to ``[15]``, ``out_rel[0]`` to ``[63]``, south
+             to north
+north  M5    ``pclk``, ``presetn``, ``apb_psel``,             x 107.772  x 123.516
+             ``apb_penable``, ``apb_pwrite``,
+             ``apb_paddr[0]`` to ``[11]``,
+             ``apb_pwdata[0]`` to ``[31]``,
+             ``apb_prdata[0]`` to ``[31]``, ``apb_pready``,
+             ``apb_pslverr``, west to east
+south  M5    ``scan_en``, ``test_mode``, ``scan_in[0]`` to    x 112.476  x 118.812
+             ``[15]``, ``scan_out[0]`` to ``[15]``, west to
+             east
+====== ===== ================================================ ========== ==========
+
+The west and east groups are centred on the edge and the north and south
+groups on the middle region. The block routes its signals on M2 to M7 and
+its power grid fills M8 and M9, so the abstract obstructs every layer over
+the whole outline. The chip routes nothing across the block and reaches each
+pin from outside the edge on the pin's own layer.
+
+Power
+-----
+
+The block has one supply, ``VDD`` with ``VSS``, at 0.7 V nominal (0.63 V at
+SS and 0.77 V at FF). Its supply pins are the M9 straps of its grid, 48 for
+each rail, 1.6 um wide and running north to south over the core from
+y = 2.151 um to 151.749 um. There is a strap of each rail about every 5 um,
+with VSS centres at x = 4.196, 9.156 and so on to 239.156 um, and each VDD
+strap 2 um east of a VSS strap. The grid below (M8 straps west to east,
+M5 to M7, and the M1 and M2 rails) is described under Power grid in the
+floorplan document. It stops short of the die edge, so the chip feeds the
+block only from above, through bumps on the M9 straps.
+
+The static IR drop was signed off with the following bump array over the
+block, each bump modelled as the points of its rail's M9 straps under its
+pad:
+
+==================== ======================================================
+item                 value
+==================== ======================================================
+pads                 16 um, one rail each
+array                6 rows of 9 columns, 27 bumps for each rail
+rows                 y = 16.160 um, then every 24.316 um to 137.740 um;
+                     the outer rows lie over the two bank rows
+columns              x = 20.510 um, then every 25.653 um to 225.730 um
+rails                checkerboard: VDD at (20.510, 16.160), alternating
+                     along every row and from row to row
+==================== ======================================================
+
+On the sustained workload the block draws 171.4 mW, of which the 14 banks
+draw 100.0 mW, and with this array the static drop is 11.3 mV (1.62%) on
+VDD and 9.6 mV (1.37%) on VSS (signoff-02), against the block's limit of 3%
+for each rail. The bumps are taken as ideal supplies there, so the drop in
+the package, the bumps and any chip-level grid above the block adds to the
+block's own. The 3% is the block's share of the chip's budget, and the
+package, the bumps and the chip's grid must fit in the rest. A sparser array, or bump rows away from the bank rows on the north
+and south edges, raises the block's share, because the banks draw most of
+its current.
 
 Scan
 ----
@@ -150,26 +229,131 @@ case analysis, and their recovery and removal are timed only in the
 functional mode. A reset may be pulsed between loads, with ``scan_en`` low
 (capture), for at least the minimum low time above.
 
+Revisions
+---------
+
+Two revisions of the block are handed off. The base revision ``mlsd`` runs
+clk at 980 ps (1.020 GHz). The ECO revision ``mlsd_eco`` runs it at 941 ps
+(1.063 GHz) for the OTN client rate, and is made from the routed base
+database by timing-ECO rounds that only swap Vt, resize, buffer and move
+the cells that they change. The RTL, the outline, the pins, the macro
+placement and the eleven root clock gates (one for each engine and one for
+the event stage with the reliability unit) are frozen, and no flop is
+added. The two revisions therefore have the same function, ports, pin
+positions and outline, and either one fits the same chip floorplan.
+
+======================== ============================ ==================================
+item                     ``mlsd``                     ``mlsd_eco``
+======================== ============================ ==================================
+clk period               980 ps                       941 ps
+port budgets             40% and 50% of 980 ps        40% and 50% of 941 ps
+clk setup uncertainty    29.4 ps                      29.4 ps, kept from the base
+SLVT share (at most 35%) 8.5% of the cells (route-02) not measured yet; 11.8% after the
+                                                      trial round eco-01 on route-01
+cells changed            none                         at most 5% of the base's standard
+                                                      cells over all rounds (6,032);
+                                                      1,978 in eco-01
+======================== ============================ ==================================
+
+Every view of both revisions names the block ``mlsd``: the Liberty cell,
+the LEF macro, the GDS top cell and the netlist module. The chip reads the
+views of one revision only, and the file and library names tell them apart.
+
+Neither revision is signed off yet. The base misses setup at SS by 7.7 ps
+on one endpoint, the slew limit on two nets and the local-skew target
+(signoff-02), and the ECO revision has not yet been built from the route-02
+base. The README lists the open items.
+
 Views
 -----
 
-``make views`` builds the hand-off views of both revisions, the 1.020 GHz
-base (``mlsd``) and the 1.063 GHz ECO (``mlsd_eco``), from a clean checkout.
+``make views`` builds the views of both revisions from their final
+databases, the base's into ``build/mlsd/views`` and the ECO's into
+``build/mlsd_eco/views``, and ``make eco-views`` builds the ECO's alone.
+The views are built, not kept in the repository, and the target fails if
+any of them can't be written. NAME below is ``mlsd`` or ``mlsd_eco``.
 
-=========== ===============================================================
-view        content
-=========== ===============================================================
-GDS         the routed layout
-LEF         the abstract, with signal and power pins and obstructions
-Liberty     the timing model at the sign-off corners
-netlist     the routed Verilog netlist with scan
-SPEF        the extracted parasitics of the routed block
-SDC         the constraints of both modes
-=========== ===============================================================
+=========== ======================== ==============================================
+view        files                    content
+=========== ======================== ==============================================
+GDS         NAME.gds                 the routed layout. The 14 banks are empty
+                                     cells, because the kit has no layout for
+                                     ``fakeregfile_64x64``
+LEF         NAME.lef                 the abstract: signal pins on M4 and M5, VDD
+                                     and VSS on M9, every layer obstructed over
+                                     the outline
+Liberty     NAME_SS.lib, NAME_TT.lib the timing model of the functional mode at
+            NAME_FF.lib              each corner
+netlist     NAME.v                   the routed netlist with scan chains, clock
+                                     tree and port buffers, without taps and fill
+SPEF        NAME_all_corners.spef    the parasitics of the routed block, one
+                                     extraction for every corner
+SDC         NAME_func.sdc,           the signed-off constraints of both modes
+            NAME_shift.sdc
+=========== ======================== ==============================================
 
-The block's static IR drop is signed off with a bump array over it, one bump
-per rail every 50 um with a row over each bank row. The chip's bump plan
-over the block must give at least that feed.
+Each Liberty file is written in an OpenROAD session with only its own
+corner's cells loaded. With several corners loaded, the fast model takes the
+slow corner's clock-to-output delays, which would hide hold misses at the
+chip. The models are written from the functional constraints without
+``set_driving_cell`` (the copy is kept as NAME_model.sdc), because the tool
+adds the driving cell's delay at the clk pin to every arc. On route-02 that
+made every clock-to-output delay at SS 34 to 43 ps longer. Port delays,
+loads, derates and clock uncertainty are left out of the arcs by the tool
+itself, so the chip applies its own. ``scan_en`` and ``test_mode`` are held
+low and have no arcs, and ``rst_n`` and ``presetn`` have a setup arc but no
+hold arc, as asynchronous inputs. Scan shift is timed at the chip from the
+netlist, the SPEF and the shift constraints. The models carry timing and pin
+capacitance only, with no area or power.
+
+The arcs count from the block's pins, so they contain its clock tree. A
+clock-to-output delay includes the insertion delay, and an input's hold
+requirement is positive. The clk pin carries the insertion delay as its
+minimum and maximum clock-tree-path arcs, against which the chip balances
+its tree. The views written from the route-02 database give (ps, over all
+ports of each group):
+
+================================ ============== ============== ==============
+figure                           SS             TT             FF
+================================ ============== ============== ==============
+clk insertion, min to max        214 to 386     169 to 302     143 to 257
+clk to ``out_*``, 4 fF load      411 to 498     308 to 363     251 to 289
+``in_*`` setup                   -147 to -76    -134 to -97    -127 to -106
+``in_*`` hold                    123 to 183     121 to 158     128 to 149
+pclk to APB outputs, 10 fF load  207 to 240     151 to 173     120 to 134
+================================ ============== ============== ==============
+
+The kit's extraction rules have a single RC corner, so the block has one
+extraction for all three corners. Sign-off, which extracts for itself, does
+the same (120.9 pF of wire capacitance at SS, TT and FF in signoff-02). The SPEF is named for all corners so
+that nobody takes it for the extraction of one. The ECO revision's SPEF is
+the one that its last round wrote. A round that changes wires extracts its
+routed database again with the same rules, and a round of Vt swaps alone
+keeps every wire and passes on the parasitics of the round before.
+
+The SDC files are the signed-off ones, the ECO's with clk at 941 ps. They
+place the port budgets at the mean clock arrival with ``at_mean_arrival``
+from the sign-off command's ``/opt/signoff/sdc.tcl``, which they source, so
+that file must be present wherever they are read.
+
+Estimates
+---------
+
+The register file ``fakeregfile_64x64`` has only a typical Liberty view.
+The flow's slow and fast corners and the sign-off read that one view at SS
+and at FF, and the constraints derate the banks by 10% early and late,
+twice the 5% of the cells. The figures that rest on it are estimates, in
+both revisions:
+
+- setup and hold slack on every path into and out of the banks, at SS and
+  FF, and with it the hold margin at the bank pins at FF that the early
+  bank clock gives;
+- the banks' 100.0 mW of the block's 171.4 mW (their power on the workload
+  plus the 1.5 mW each that the targets add), and with it the static IR
+  drop.
+
+Every path from or to a port starts or ends at a flop (route-02 database),
+so no arc of the Liberty views passes through a bank.
 
 What the block does not do
 --------------------------

@@ -31,4 +31,5 @@ grt-02     global route      -15.1 ps   -357.4 ps  8.9 ps 0         --    126,81
 cts-04     clock tree        -1.7 ps    -3.8 ps    4.9 ps --        --    126,146   gates balanced: skew 40 ps
 route-02   final database    -7.7 ps    -7.7 ps    5.4 ps 0         0     126,814   3 upsizes lost; 42 slew pins
 signoff-02 sign-off          -7.7 ps    -7.7 ps    5.4 ps 0         0     126,814   rtl, IR, shift now pass
+grt-03     global route      -15.1 ps   -227.7 ps  7.6 ps 0         --    126,524   balanced tree, slew margin
 ========== ================= ========== ========== ====== ========= ===== ========= ============================

@@ -13,7 +13,7 @@ export TMPDIR := /tmp
 RTL_FILES = $(shell $(PYTHON) flow/design_files.py design.json)
 CONFIG := flow/config.tcl flow/config.mk
 
-.PHONY: all synth floorplan pdn bumps place scan cts grt route repair final views ci-flow check-floorplan check-floorplan-negative early ci ci-function ci-implementation picture route-picture signoff fourstate scan-shift scan-shift-negative slvt-share region-utilization clock-tree-report idle-power own-checks-negative slvt-share-negative region-utilization-negative clock-tree-report-negative idle-power-negative clean FORCE
+.PHONY: base-signoff all synth floorplan pdn bumps place scan cts grt route repair final views ci-flow check-floorplan check-floorplan-negative early ci ci-function ci-implementation picture route-picture signoff fourstate scan-shift scan-shift-negative slvt-share region-utilization clock-tree-report idle-power own-checks-negative slvt-share-negative region-utilization-negative clock-tree-report-negative idle-power-negative clean FORCE
 
 all: place
 
@@ -230,15 +230,18 @@ picture: $(BUILD)/place.odb
 	MLSD_PICTURE_DB=$< MLSD_PICTURE=$(BUILD)/place.png $(OPENROAD_PYTHON) flow/layout_picture.py
 
 # Sign-off: the signoff command on the final database and GDS, then the
-# project's own checks for what it does not measure. Every part runs, and
-# the target fails if any of them failed.
-SIGNOFF_CORES := 8
+# project's own checks for what it does not measure. The base and the ECO
+# revision are judged side by side, every part runs, and the target fails
+# if any of them failed.
+SIGNOFF_CORES := 6
 signoff: $(BUILD)/final.gds
+	@$(MAKE) --no-print-directory -j2 -k base-signoff eco-signoff
+
+base-signoff: $(BUILD)/final.gds
 	@failed=""; \
 	$(SIGNOFF) run signoff/mlsd.toml -j $(SIGNOFF_CORES) --record || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	$(MAKE) --no-print-directory eco-signoff || failed="$$failed eco-signoff"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "make base-signoff: failed:$$failed"; exit 1; fi
 
 OWN_CHECKS := fourstate scan-shift slvt-share region-utilization clock-tree-report idle-power
 

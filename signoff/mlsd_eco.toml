@@ -19,14 +19,14 @@ start = "build/mlsd/final.odb"
 keep = ["logic", "ports", "pins", "outline", "clock_tree"]
 reason = "timing ECO from 980 to 941 ps: RTL, outline, pins, macro placement and the root clock gates are frozen, so only sizes, Vt, buffers and the places of changed cells may differ"
 
-# Changed instances over all rounds, within 5% of the base's standard cells.
-# The bound is that of route-01 (120,656 cells); scripts/eco_count.py prints
+# Changed instances over all rounds, within 5% of the base's standard cells
+# (121,551 without taps and fill in route-03); scripts/eco_count.py prints
 # the figure for the current base, and counts a cell that is both resized and
 # moved only once.
 [[goal]]
 figure = "eco_changed_cells"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 6032
+max = 6077
 
 # Power and IR drop over the sustained window of the workload run
 [power]

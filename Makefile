@@ -114,9 +114,9 @@ $(BUILD)/route.odb: $(BUILD)/route.hash
 repair: $(BUILD)/repair.odb
 
 $(BUILD)/repair.hash: $(BUILD)/route.odb FORCE
-	$(call stamp,$(BUILD)/route.odb $(CONFIG) flow/corners.tcl flow/repair.tcl constraints/mlsd_func.sdc)
+	$(call stamp,$(BUILD)/route.odb $(CONFIG) flow/corners.tcl flow/repair.tcl flow/apply_swaps.tcl constraints/mlsd_func.sdc)
 
-$(BUILD)/repair.odb: $(BUILD)/repair.hash flow/apply_swaps.tcl
+$(BUILD)/repair.odb: $(BUILD)/repair.hash
 	@rm -f $(BUILD)/repair_buffered.odb $(BUILD)/repair_swaps.txt
 	$(call run,repair,$(OPENROAD) flow/repair.tcl)
 	$(call run,repair_swaps,env MLSD_SWAP_LIST=$(BUILD)/repair_swaps.txt MLSD_SWAP_OUTPUT=$@ \
@@ -135,7 +135,10 @@ $(BUILD)/final.odb: $(BUILD)/final.hash
 KIT := $(FLOW_HOME)/platforms/asap7
 MACRO_LEF := $(KIT)/lef/fakeregfile_64x64.lef
 PYTHON_EXE ?= python3
-$(BUILD)/final.gds: $(BUILD)/final.odb flow/stream_gds.py
+$(BUILD)/gds.hash: $(BUILD)/final.odb FORCE
+	$(call stamp,$(BUILD)/final.def flow/stream_gds.py)
+
+$(BUILD)/final.gds: $(BUILD)/gds.hash
 	$(call run,gds,$(PYTHON_EXE) flow/stream_gds.py $(BUILD)/final.def $@ --lyt $(KIT)/KLayout/asap7.lyt \
 	  --lef $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEF) \
 	  --gds $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) --allow-empty 'fakeregfile*')

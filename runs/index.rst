@@ -32,4 +32,5 @@ cts-04     clock tree        -1.7 ps    -3.8 ps    4.9 ps --        --    126,14
 route-02   final database    -7.7 ps    -7.7 ps    5.4 ps 0         0     126,814   3 upsizes lost; 42 slew pins
 signoff-02 sign-off          -7.7 ps    -7.7 ps    5.4 ps 0         0     126,814   rtl, IR, shift now pass
 grt-03     global route      -15.1 ps   -227.7 ps  7.6 ps 0         --    126,524   balanced tree, slew margin
+route-03   final database    +4.7 ps    0.0 ps     2.1 ps 0         0     126,524   every swap kept; slew net
 ========== ================= ========== ========== ====== ========= ===== ========= ============================

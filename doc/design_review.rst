@@ -156,7 +156,8 @@ Findings on the plan
      - low
      - The ECO keeps 29.4 ps, and never swaps a flop that drives an SRAM pin
        without a hold check at FF in the same round.
-     - Each ECO round's signoff run
+     - Each ECO round's signoff run; round 1 in runs/eco-02 (no flop
+       that drives an SRAM input swapped, bank hold at FF 11.0 ps and up)
 
 Minor findings
 --------------
@@ -353,8 +354,9 @@ These findings changed the design or its flow.
        built. Fixed there, the gated branches came 9 to 50 ps before the
        ungated registers (73.6 ps of local skew on route-02), so each gate
        now gets delay buffers ahead of its clock input until the medians
-       meet (40.0 ps at the tree, still over 30 ps).
-     - runs/cts-03, runs/cts-04 and scripts/clock_tree_report.py
+       meet (40.0 ps at the tree and after routing, still over 30 ps).
+     - runs/cts-03, runs/cts-04, runs/signoff-03 and
+       scripts/clock_tree_report.py
    * - D5
      - Shift-mode removal from ``rst_n`` to the clk reset synchronizer
        missed by 21.8 ps, since the shift constraints timed a reset pin
@@ -364,3 +366,21 @@ These findings changed the design or its flow.
        notes, Scan), and the shift constraints hold them at 1 by case
        analysis.
      - The shift mode of signoff-02 (no removal miss)
+   * - D6
+     - Routed slew stays over 0.32 ns on one high-fanout net at a time
+       (``corr_steps`` in route-01, engine 3 in route-02, engine 2 in
+       route-03), although repair_design passes each net on the
+       estimate. The engine 2 net has 99 loads on one BUFx10.
+     - medium
+     - A 15% slew margin after the tree and at global route (route-03) took
+       out the route-02 nets but not the engine 2 net. Open: a fanout limit
+       for repair_design is planned for the next rebuild.
+     - signoff-03 (slew row in signoff/pending)
+   * - D7
+     - At 941 ps, Vt swaps alone clear 1,090 of 1,140 failing endpoints
+       but leave the ``corr_steps`` trees of the event stage at -34.6 ps.
+     - high
+     - Open: the second ECO round sizes and buffers those trees and routes
+       only the changed nets, because a detailed route of the whole routed
+       block does not fit in memory.
+     - runs/eco-02

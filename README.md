@@ -9,54 +9,51 @@ a programmable list of error events. The output to the soft-decision FEC is
 clock. The block holds 14 `fakeregfile_64x64` macros: an 8-bank sample ring
 and a 6-bank decision ring.
 
-![Routed layout, M2 to M7 and the power grid](runs/route-02.png)
+![Routed layout, M2 to M7 and the power grid](runs/route-03.png)
 
-The design is not signed off. The base revision (`mlsd`, 980 ps) has been
-rebuilt from synthesis to GDS with the fixes of the first closure pass
-(register naming, the fixed outline, the power grid and bump array,
-high-fanout placement, fixed root gates, the shift reset rule and a routed
-repair stage): runs/place-05, cts-03, grt-02 and route-02. `signoff run` on route-02 (runs/signoff-02) passes the RTL comparison,
-static IR drop (1.62% and 1.37%), DRC, LVS, power and the shift mode,
-which the first pass missed. Setup at SS (-7.7 ps on one endpoint), slew
-and the own local-skew target are still missed.
-Each miss stands in signoff/pending with its figure and cause. The ECO
-revision (`mlsd_eco`, 941 ps) has its constraints, sign-off configuration,
-first round and change count, tried on the route-01 database only
-(runs/eco-01). The RTL is frozen (see below).
+Neither revision is signed off. The base revision (`mlsd`, 980 ps) was
+rebuilt from the clock tree to GDS with the balanced root gates and a slew
+margin (runs/grt-03, route-03), and `make signoff`, run as one command in a
+clean clone of commit b1a1766 with the built database, gives SIGNOFF OPEN
+(runs/signoff-03): 27 checks pass, setup and hold included, and the one
+open check is slew on a single net of engine 2. The own local-skew target
+is missed at 40.0 ps after three attempts. The ECO revision (`mlsd_eco`,
+941 ps) has had its first round, Vt swaps only, which leaves -34.6 ps at SS
+on 50 endpoints and gives SIGNOFF FAIL on slack and the base's slew net
+(runs/eco-02). Each miss stands in signoff/pending with its figure and
+cause. The RTL is frozen (see below).
 
 ## Targets and measured results
 
-Base revision at 980 ps. Figures are from route-02 and its sign-off run
-signoff-02 (every stage at commit 6d39828) unless another run is named.
+Base figures are from route-03 and signoff-03 (stages from the tree on at
+commit 2eba2cf, sign-off at commit b1a1766); ECO figures are from eco-02 at
+the same commit. Another run is named where it applies.
 
-| target | limit | measured | run |
+| target | limit | base `mlsd` (980 ps) | ECO `mlsd_eco` (941 ps) |
 |---|---|---|---|
-| clk period, base | 980 ps, no negative slack at SS and FF | setup -7.7 ps at SS on 1 endpoint; hold +5.4 ps at FF | signoff-02 |
-| clk period, ECO | 941 ps | -49.8 ps on route-01; -37.5 ps after round 1 on it | probe-941, eco-01 |
-| pclk | 5 ns | met | signoff-02 |
-| scan shift | 100 MHz, hold met | met, no removal miss | signoff-02 |
-| sustained throughput | 8 symbols a cycle | 8.0 | bench workload, signoff-02 |
-| latency, input to output | stated in doc/interface.rst | 222 cycles (218 plus slot wait) | bench workload, signoff-01 |
-| size | about 50,000 cells | 113,944 cells at four events | synthesis of place-05 |
-| die | 37,300 to 38,500 um2 | 37,896 um2, fixed | floorplan of place-05 |
-| SLVT share | at most 35% | 8.5% of cells | scripts/slvt_share.py, route-02 |
-| starting utilization | 52% by region | 52.0% over the fixed die; routed 53.8, 57.5, 53.9% | place-05; route-02 |
-| layers | M1 to M7 signals, M8 and M9 power | M2 to M7 routed, 0 router violations | route-02 |
-| clock insertion | at most 400 ps at SS | 383.4 ps | scripts/clock_tree_report.py, route-02 |
-| local skew | under 30 ps | 73.6 ps (missed); 40.0 ps estimated with balanced gates | route-02; cts-04 |
-| slew | 0.32 ns | 18 pins over at SS, 41 at FF, up to 0.349 ns (missed) | signoff-02 |
-| idle power | at most 15% of full load | 12.6% (9.02 of 71.33 mW, TT), agreeing with sign-off's cell power | scripts/idle_power.py, route-02; power-01 |
-| static IR drop | 3% per rail | 1.62% VDD (11.3 mV), 1.37% VSS (9.6 mV) | signoff-02 |
-| RTL against the netlist | rtl check passes | passes (995 of 41,257 points on random cycles) | signoff-02 |
+| clk setup at SS | no negative slack | +4.7 ps | -34.6 ps, 50 endpoints (missed) |
+| hold at FF | no negative slack | +2.1 ps | +2.1 ps |
+| pclk, 5 ns | met | met | met |
+| scan shift, 100 MHz | met | met; 16 chains, 12,870 flops shift right | met; 16 chains shift right |
+| sustained throughput | 8 symbols a cycle | 8.0 | 8.0 |
+| latency, input to output | stated in doc/interface.rst | 222 cycles (218 plus slot wait) | 219 cycles |
+| size | about 50,000 cells | 113,944 cells at four events (synthesis) | same netlist |
+| die | 37,300 to 38,500 um2 | 37,896 um2, fixed | same outline |
+| cells changed by the ECO | at most 5% (6,077), no flop added | -- | 2,840 (2.34%), 0 flops |
+| SLVT share | at most 35% | 8.5% | 10.8% (round 1 report) |
+| region utilization | at most 70% each | 53.7, 57.5, 54.0% | same placement |
+| layers | M1 to M7 signals, M8 and M9 power | M2 to M7, 0 router violations | same wires |
+| clock insertion at SS | at most 400 ps | 382.5 ps | same tree |
+| local skew at SS | under 30 ps | 40.0 ps (missed) | same tree |
+| slew | 0.32 ns | 11 pins at SS, 25 at FF, up to 0.338 ns (missed) | the same net |
+| idle power | at most 15% of full load | see runs/signoff-03 | not measured |
+| static IR drop | 3% per rail | 1.62% VDD, 1.37% VSS | 1.68% VDD, 1.41% VSS |
+| power on the workload, TT | stated | 171.3 mW (banks 100.0 mW) | 177.5 mW |
+| RTL against the netlist | rtl check passes | passes | passes |
 
 The measured size is 2.3 times the plan's estimate. The specification
 ("Sizes, floorplan and clocking") gives the count by unit and the reason,
 and NUM_EVENTS is set to 4, the smallest value the plan allows.
-
-ECO revision at 941 ps: a first Vt-swap round on the route-01 database took
-SS setup from -49.8 to -37.5 ps with 1,978 swaps (1.64% of the cells, no
-flop added). The rest needs sizing and buffering, and so routing of the
-changed nets (runs/eco-01).
 
 ## Layout of the repository
 
@@ -130,25 +127,30 @@ starts at the first reset. It changes no netlist.
 
 The rows of signoff/pending, and what else is open, in short:
 
-- Setup at SS misses by 7.7 ps on one endpoint of route-02. The routed
-  repair reached +5.0 ps, but three of its changes were upsizes that the
-  swap list left out. The repair stage now keeps to same-footprint swaps
-  (-skip_last_gasp, -match_cell_footprint); it has not been rerun.
-- Slew: 18 pins at SS and 41 at FF on two nets, one in engine 3 and one in
-  the event stage. Buffering after routing is off, since the detailed route
-  it needs grew past the machine's memory (repair-01).
-- Local skew is 73.6 ps routed. Fixing the root gates at the die centre
-  made it worse (cts-03); delay buffers ahead of the gates, now in
-  flow/cts.tcl, give 40.0 ps at the tree (cts-04), still over 30 ps, and
-  have not been routed.
-- `make signoff` has not been run as one command from a clean checkout,
-  and the flow as committed (balanced gates, the stricter repair) has not
-  been run past the tree.
+- Slew: 11 pins at SS and 25 at FF, up to 0.338 ns, all on one net of
+  engine 2 that a single BUFx10 from placement drives into 99 gate inputs.
+  Centring high-fanout flops on their loads removed the route-01 nets, and a
+  15% slew margin after the tree and at global route removed the route-02
+  nets, but the routed slew of this net is more than 15% over its estimate.
+  The next rebuild gives repair_design a fanout limit. Buffering after
+  routing is off, since a detailed route of the whole routed block grew past
+  the machine's memory (runs/repair-01).
+- Local skew is 40.0 ps routed against under 30 ps, after three attempts:
+  the stock tree (46.6 ps), root gates fixed at the die centre (73.6 ps) and
+  delay buffers that balance the gated branches (40.0 ps). The worst pairs
+  run between the decision buffer and the engines' record registers.
+- Hold at FF is +2.1 ps in the block. A chip that times the block flat can
+  read a few ps less, so that margin is thin.
+- ECO at 941 ps: round 1 (Vt swaps) leaves -34.6 ps on the event stage's
+  `corr_steps` trees. A second round that sizes and buffers those trees and
+  routes only the changed nets has been written and tried on a copy of
+  route-02, but not run on route-03, so the ECO revision is not signed off.
+- `make signoff` was run from a clean clone with the built database, not
+  from an empty build folder; a full rebuild and both sign-offs take more
+  than a working session on this machine.
 - Size is 113,944 cells against the requirement's about 50,000 (R12); the
   customer's view is needed.
-- The ECO needs sizing and buffering rounds after its Vt swaps, and those
-  need a way to route the changed nets within memory. It has been tried on
-  route-01 only. Hand-off views and the release have not been made.
+- Release 1.0 has not been made.
 
 Four mutants survive the last draw (29 of 30 and 17 of 20 caught, against
 bars of 26 and 14). None can be seen at the ports, as far as the runs and

@@ -182,9 +182,9 @@ rails                checkerboard: VDD at (20.510, 16.160), alternating
                      along every row and from row to row
 ==================== ======================================================
 
-On the sustained workload the block draws 171.4 mW, of which the 14 banks
-draw 100.0 mW, and with this array the static drop is 11.3 mV (1.62%) on
-VDD and 9.6 mV (1.37%) on VSS (signoff-02), against the block's limit of 3%
+On the sustained workload the block draws 171.3 mW, of which the 14 banks
+draw 100.0 mW, and with this array the static drop is 11.4 mV (1.62%) on
+VDD and 9.6 mV (1.37%) on VSS (signoff-03), against the block's limit of 3%
 for each rail. The bumps are taken as ideal supplies there, so the drop in
 the package, the bumps and any chip-level grid above the block adds to the
 block's own. The 3% is the block's share of the chip's budget, and the
@@ -248,21 +248,20 @@ item                     ``mlsd``                     ``mlsd_eco``
 clk period               980 ps                       941 ps
 port budgets             40% and 50% of 980 ps        40% and 50% of 941 ps
 clk setup uncertainty    29.4 ps                      29.4 ps, kept from the base
-SLVT share (at most 35%) 8.5% of the cells (route-02) not measured yet; 11.8% after the
-                                                      trial round eco-01 on route-01
+SLVT share (at most 35%) 8.5% of the cells          10.8% after round 1 (eco-02)
 cells changed            none                         at most 5% of the base's standard
-                                                      cells over all rounds (6,032);
-                                                      1,978 in eco-01
+                                                      cells over all rounds (6,077);
+                                                      2,840 after round 1 (eco-02)
 ======================== ============================ ==================================
 
 Every view of both revisions names the block ``mlsd``: the Liberty cell,
 the LEF macro, the GDS top cell and the netlist module. The chip reads the
 views of one revision only, and the file and library names tell them apart.
 
-Neither revision is signed off yet. The base misses setup at SS by 7.7 ps
-on one endpoint, the slew limit on two nets and the local-skew target
-(signoff-02), and the ECO revision has not yet been built from the route-02
-base. The README lists the open items.
+Neither revision is signed off yet. The base meets timing but misses the
+slew limit on one net and the local-skew target (signoff-03), and the ECO
+revision misses setup at 941 ps by 34.6 ps after its first round (eco-02).
+The README lists the open items.
 
 Views
 -----

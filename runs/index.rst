@@ -33,4 +33,6 @@ route-02   final database    -7.7 ps    -7.7 ps    5.4 ps 0         0     126,81
 signoff-02 sign-off          -7.7 ps    -7.7 ps    5.4 ps 0         0     126,814   rtl, IR, shift now pass
 grt-03     global route      -15.1 ps   -227.7 ps  7.6 ps 0         --    126,524   balanced tree, slew margin
 route-03   final database    +4.7 ps    0.0 ps     2.1 ps 0         0     126,524   every swap kept; slew net
+signoff-03 sign-off          +4.7 ps    0.0 ps     2.1 ps 0         0     126,524   OPEN: slew only
+eco-02     ECO round 1       -34.6 ps   -609.4 ps  2.1 ps 0         0     126,524   2,840 swaps; sizing next
 ========== ================= ========== ========== ====== ========= ===== ========= ============================

@@ -57,6 +57,22 @@ flops added                     0            0
 SLVT share                      11.8%        10.8%
 =============================== ============ ============
 
+The own checks on the round's database, in the same run:
+
+=========================== ================================ ==========
+check                       figure                           limit
+=========================== ================================ ==========
+changed cells               2,840 of 121,551 (2.34%), 0 flops 5%, 6,077
+scan shift                  16 chains, 12,870 flops pass
+SLVT share                  10.8% (13,164)                   35%
+region utilization          53.7 / 57.5 / 54.0%              70% each
+clk local skew, SS          40.0 ps (missed, base tree)      under 30 ps
+idle power, TT              12.7% (9.07 of 71.45 mW)         15%
+=========================== ================================ ==========
+
+The ECO part of the run ended with ``make eco-signoff: failed: signoff
+clock-tree-report``.
+
 Design review R13 is covered by this run: no flop that drives an SRAM
 input was swapped, and the worst SRAM input hold at FF stays at 11.0 ps on
 every bank (per-bank table in round1_report.txt). The rest needs the

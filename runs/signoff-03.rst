@@ -44,6 +44,7 @@ region utilization          53.7 / 57.5 / 54.0%              70% each
 clk insertion, SS           382.5 ps                         400 ps
 clk local skew, SS          40.0 ps (missed)                 under 30 ps
 pclk insertion and skew     97.0 ps, 5.6 ps
+idle power, TT              12.7% (9.02 of 71.27 mW)         15%
 =========================== ================================ ==========
 
 The balanced gates hold after routing: the worst pair is the one that the
@@ -51,7 +52,9 @@ tree's estimate named (``u_decision_buffer.hold_levels[4][7]`` to
 ``gen_engine[2].u_engine.rec_levels[3]``), and 104 flop pairs have 30 ps
 or more against 1,394 in cts-03. That is the third attempt at the skew
 target (stock tree 46.6 ps, fixed gates 73.6 ps, balanced gates 40.0 ps,
-all routed), and the target stays in signoff/pending.
+all routed), and the target stays in signoff/pending. The base part of
+the run ended with ``make base-signoff: failed: clock-tree-report``, the
+skew target, and nothing else.
 
 ======================= =========== ===========
 figure                  signoff-02  signoff-03

@@ -46,7 +46,7 @@ the same commit. Another run is named where it applies.
 | clock insertion at SS | at most 400 ps | 382.5 ps | same tree |
 | local skew at SS | under 30 ps | 40.0 ps (missed) | same tree |
 | slew | 0.32 ns | 11 pins at SS, 25 at FF, up to 0.338 ns (missed) | the same net |
-| idle power | at most 15% of full load | see runs/signoff-03 | not measured |
+| idle power | at most 15% of full load | 12.7% (9.02 of 71.27 mW, cells at TT) | 12.7% (9.07 of 71.45 mW) |
 | static IR drop | 3% per rail | 1.62% VDD, 1.37% VSS | 1.68% VDD, 1.41% VSS |
 | power on the workload, TT | stated | 171.3 mW (banks 100.0 mW) | 177.5 mW |
 | RTL against the netlist | rtl check passes | passes | passes |
@@ -103,11 +103,13 @@ clock insertion and local skew by clock, and idle standard-cell power
 against the sustained workload from the workload run's two windows. Each
 own check has a `-negative` make target that shows it failing on a bad
 input. No clock-pin slew script is needed, because the SDC does not limit
-clock-path slew. `make signoff` then builds the ECO revision and runs
-`signoff run signoff/mlsd_eco.toml` and the own checks on it, with the
-count of changed cells (scripts/eco_count.py) in place of the four-state
-run, which reads only the frozen RTL. A full rebuild of the base takes
-about four hours on this machine, half of it in detailed routing.
+clock-path slew. Beside the base's sign-off, `make signoff` builds the
+ECO revision and runs `signoff run signoff/mlsd_eco.toml` and the own
+checks on it, with the count of changed cells (scripts/eco_count.py) in
+place of the four-state run, which reads only the frozen RTL. A full
+rebuild of the base takes about four hours on this machine, more than half
+of it in detailed routing, and the two sign-offs with their own checks take
+about 80 minutes side by side (signoff-03).
 
 The routed repair stage (flow/repair.tcl) repairs setup by Vt swaps only,
 which keep every wire, and makes them on a copy of the routed database

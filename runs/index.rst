@@ -35,4 +35,5 @@ grt-03     global route      -15.1 ps   -227.7 ps  7.6 ps 0         --    126,52
 route-03   final database    +4.7 ps    0.0 ps     2.1 ps 0         0     126,524   every swap kept; slew net
 signoff-03 sign-off          +4.7 ps    0.0 ps     2.1 ps 0         0     126,524   OPEN: slew only
 eco-02     ECO round 1       -34.6 ps   -609.4 ps  2.1 ps 0         0     126,524   2,840 swaps; sizing next
+views-01   hand-off views    --         --         --     --        --    126,524   both revisions' views built
 ========== ================= ========== ========== ====== ========= ===== ========= ============================

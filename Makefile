@@ -88,7 +88,7 @@ $(BUILD)/scan.odb: $(BUILD)/scan.hash
 cts: $(BUILD)/cts.odb
 
 $(BUILD)/cts.hash: $(BUILD)/scan.odb FORCE
-	$(call stamp,$(BUILD)/scan.odb $(CONFIG) flow/corners.tcl flow/cts.tcl constraints/mlsd_func.sdc)
+	$(call stamp,$(BUILD)/scan.odb $(CONFIG) flow/corners.tcl flow/cts.tcl flow/balance_gates.tcl constraints/mlsd_func.sdc)
 
 $(BUILD)/cts.odb: $(BUILD)/cts.hash
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)

@@ -145,8 +145,8 @@ The rows of signoff/pending, and what else is open, in short:
   read a few ps less, so that margin is thin.
 - ECO at 941 ps: round 1 (Vt swaps) leaves -34.6 ps on the event stage's
   `corr_steps` trees. A second round that sizes and buffers those trees and
-  routes only the changed nets has been written and tried on a copy of
-  route-02, but not run on route-03, so the ECO revision is not signed off.
+  routes only the changed nets is being tried on a copy of route-02 and is
+  not in the repository yet, so the ECO revision is not signed off.
 - `make signoff` was run from a clean clone with the built database, not
   from an empty build folder; a full rebuild and both sign-offs take more
   than a working session on this machine.

@@ -13,7 +13,7 @@ export TMPDIR := /tmp
 RTL_FILES = $(shell $(PYTHON) flow/design_files.py design.json)
 CONFIG := flow/config.tcl flow/config.mk
 
-.PHONY: base-signoff all synth floorplan pdn bumps place scan cts grt route repair final views ci-flow check-floorplan check-floorplan-negative early ci ci-function ci-implementation picture route-picture signoff fourstate scan-shift scan-shift-negative slvt-share region-utilization clock-tree-report idle-power own-checks-negative slvt-share-negative region-utilization-negative clock-tree-report-negative idle-power-negative clean FORCE
+.PHONY: base-signoff all synth floorplan pdn bumps place scan cts grt route repair final views ci-flow check-floorplan check-floorplan-negative early ci ci-function ci-implementation picture route-picture signoff fourstate scan-shift scan-shift-negative slvt-share region-utilization clock-tree-report idle-power own-checks-negative slvt-share-negative region-utilization-negative clock-tree-report-negative idle-power-negative route-check-negative clean FORCE
 
 all: place
 
@@ -113,15 +113,20 @@ $(BUILD)/route.odb: $(BUILD)/route.hash
 # Repair on extracted parasitics, and routing of the touched nets
 repair: $(BUILD)/repair.odb
 
+ROUTE_CHANGED := flow/route_changed.sh flow/route_changed.tcl scripts/hold_nets.py scripts/splice_routes.py scripts/eco_wires.py scripts/layout_db.py
+
 $(BUILD)/repair.hash: $(BUILD)/route.odb FORCE
-	$(call stamp,$(BUILD)/route.odb $(CONFIG) flow/corners.tcl flow/repair.tcl flow/apply_swaps.tcl constraints/mlsd_func.sdc)
+	$(call stamp,$(BUILD)/route.odb $(CONFIG) flow/corners.tcl flow/extract.tcl flow/repair.tcl flow/apply_swaps.tcl constraints/mlsd_func.sdc $(ROUTE_CHANGED))
 
 $(BUILD)/repair.odb: $(BUILD)/repair.hash
-	@rm -f $(BUILD)/repair_buffered.odb $(BUILD)/repair_swaps.txt
-	$(call run,repair,$(OPENROAD) flow/repair.tcl)
+	@rm -f $(BUILD)/repair_placed.odb $(BUILD)/repair_buffered.odb $(BUILD)/repair_swaps.txt
+	$(call run,repair_extract,env MLSD_EXTRACT_DB=$(BUILD)/route.odb MLSD_EXTRACT_SPEF=$(BUILD)/route.spef $(OPENROAD) flow/extract.tcl)
+	$(call run,repair,env MLSD_REPAIR_SPEF=$(BUILD)/route.spef $(OPENROAD) flow/repair.tcl)
+	$(call run,repair_route,env MLSD_ROUTE_THREADS=$(THREADS) flow/route_changed.sh $(BUILD)/repair_placed.odb $(BUILD)/repair_nets.txt \
+	  $(BUILD)/repair_changes.txt $(BUILD)/route.odb $(BUILD)/repair_buffered.odb)
 	$(call run,repair_swaps,env MLSD_SWAP_LIST=$(BUILD)/repair_swaps.txt MLSD_SWAP_OUTPUT=$@ \
-	  MLSD_SWAP_INPUT=$$(if [ -f $(BUILD)/repair_buffered.odb ]; then echo $(BUILD)/repair_buffered.odb; else echo $(BUILD)/route.odb; fi) \
-	  $(OPENROAD) flow/apply_swaps.tcl)
+	  MLSD_SWAP_INPUT=$(BUILD)/repair_buffered.odb $(OPENROAD) flow/apply_swaps.tcl)
+	@rm -f $(BUILD)/repair_placed.odb $(BUILD)/repair_buffered.odb $(BUILD)/repair_buffered_*.def
 
 # Fill, final database, netlist, parasitics and GDS
 final: $(BUILD)/final.gds
@@ -283,9 +288,23 @@ idle-power: $(FINAL).odb
 	$(PYTHON) scripts/idle_power.py --database $< --netlist $(FINAL).v --spef $(FINAL).spef \
 	  --work $(OWN_DIR)/power | tee $(OWN_DIR)/idle_power.log
 
-own-checks-negative: slvt-share-negative region-utilization-negative clock-tree-report-negative idle-power-negative eco-count-negative
+own-checks-negative: slvt-share-negative region-utilization-negative clock-tree-report-negative idle-power-negative eco-count-negative route-check-negative
 
 # Every LVT cell swapped to its SLVT twin
+# The wire check of flow/route_changed.sh on a copy whose first routed
+# signal net has lost its wires and that lists no net as routed again
+route-check-negative: $(FINAL).odb
+	@mkdir -p $(OWN_DIR)/negative
+	@printf '%s\n' 'read_db $<' \
+	  'foreach net [[ord::get_db_block] getNets] { if {![$$net isSpecial] && [$$net getWire] ne "NULL"} { odb::dbWire_destroy [$$net getWire]; puts "destroyed [$$net getName]"; break } }' \
+	  'write_db $(OWN_DIR)/negative/wires.odb' > $(OWN_DIR)/negative/wires.tcl
+	$(OPENROAD) $(OWN_DIR)/negative/wires.tcl > $(OWN_DIR)/negative/wires.log 2>&1
+	@: > $(OWN_DIR)/negative/wires_nets.txt
+	@if $(OWN_PYTHON) scripts/eco_wires.py $< $(OWN_DIR)/negative/wires.odb $(OWN_DIR)/negative/wires_nets.txt > $(OWN_DIR)/negative/wires_check.log 2>&1; then \
+	  echo "eco_wires passed a database with a net that lost its wires"; exit 1; fi
+	@grep -q 'eco_wires FAIL: 1 unchanged nets lost their wires' $(OWN_DIR)/negative/wires_check.log
+	@echo "eco_wires fails on a database where an unchanged net lost its wires, as it must"
+
 slvt-share-negative: $(FINAL).odb
 	@mkdir -p $(OWN_DIR)/negative
 	@printf '%s\n' 'read_db $<' \

@@ -33,10 +33,16 @@ $(ECO_BUILD)/round1.odb: $(ECO_BUILD)/round1.hash
 # Final database, DEF, netlist, parasitics and GDS from the last round
 eco-final: $(ECO_FINAL).gds
 
-$(ECO_FINAL).odb: $(ECO_LAST).odb eco/final.tcl
-	$(call run,eco_final,env MLSD_ECO_INPUT=$< MLSD_ECO_OUTPUT=$(ECO_BUILD) $(ECO_OPENROAD) eco/final.tcl)
+$(ECO_FINAL).hash: $(ECO_LAST).odb FORCE
+	$(call stamp,$(ECO_LAST).odb $(ECO_LAST).spef flow/config.tcl eco/final.tcl)
 
-$(ECO_FINAL).gds: $(ECO_FINAL).odb flow/stream_gds.py
+$(ECO_FINAL).odb: $(ECO_FINAL).hash
+	$(call run,eco_final,env MLSD_ECO_INPUT=$(ECO_LAST).odb MLSD_ECO_OUTPUT=$(ECO_BUILD) $(ECO_OPENROAD) eco/final.tcl)
+
+$(ECO_BUILD)/gds.hash: $(ECO_FINAL).odb FORCE
+	$(call stamp,$(ECO_FINAL).def flow/stream_gds.py)
+
+$(ECO_FINAL).gds: $(ECO_BUILD)/gds.hash
 	$(call run,eco_gds,$(PYTHON_EXE) flow/stream_gds.py $(ECO_FINAL).def $@ --lyt $(KIT)/KLayout/asap7.lyt \
 	  --lef $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEF) \
 	  --gds $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) --allow-empty 'fakeregfile*')

@@ -16,15 +16,10 @@ read_flow_constraints
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Parasitics
-proc extract {spef} {
-  global platform_dir
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
+# Parasitics of the routed database, extracted by flow/extract.tcl
+set routed_spef [expr {[info exists ::env(MLSD_REPAIR_SPEF)] ? $::env(MLSD_REPAIR_SPEF) : "$scratch_dir/repair_routed.spef"}]
+foreach corner {slow fast} {
+  read_spef -corner $corner $routed_spef
 }
 
 proc corner_figures {} {
@@ -38,7 +33,6 @@ proc corner_figures {} {
   return $figures
 }
 
-extract $scratch_dir/repair_routed.spef
 set before [corner_figures]
 report_check_types -max_slew -max_capacitance -violators > $output_dir/repair_electrical_before.txt
 
@@ -62,27 +56,115 @@ utl::teeStringBegin
 report_check_types -max_slew -max_capacitance -violators
 set electrical [utl::teeStringEnd]
 set electrical_misses [regexp -all {VIOLATED} $electrical]
-# Routing the buffers again means a detailed route of the whole routed
-# layout. At this size it grew past 20 GB in the first tenth of its first
-# pass (runs/repair-01), so it runs only when MLSD_REPAIR_BUFFERS is 1, and
-# otherwise the misses are left to sign-off and the report names them.
-set buffers_allowed [expr {[info exists ::env(MLSD_REPAIR_BUFFERS)] && $::env(MLSD_REPAIR_BUFFERS) == 1}]
+# A detailed route of the whole routed layout did not fit in memory
+# (runs/repair-01), so the nets that the buffering changes are routed
+# afterwards by flow/route_changed.sh, in a session where every other net
+# is held as fixed wiring. MLSD_REPAIR_BUFFERS=0 turns the buffering off.
+set buffers_allowed [expr {![info exists ::env(MLSD_REPAIR_BUFFERS)] || $::env(MLSD_REPAIR_BUFFERS) != 0}]
 set buffering [expr {$buffers_allowed && ($hold_misses > 0 || $electrical_misses > 0)}]
 if {!$buffering && ($hold_misses > 0 || $electrical_misses > 0)} {
   puts "repair: $hold_misses hold and $electrical_misses slew or capacitance misses left unbuffered"
 }
+# Pins of every net, the nets with wires and the places of the cells
+set net_pins [dict create]
+set wired [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  dict set net_pins [$net getName] [lsort $pins]
+  if {[$net getWire] ne "NULL"} {
+    dict set wired [$net getName] 1
+  }
+}
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [$inst getLocation]
+}
+proc footprint {master_name} {
+  return [regsub {_ASAP7_75t_(L|R|SL)$} $master_name {}]
+}
+set route_nets {}
+set buffered_cells {}
 if {$buffering} {
   puts "repair: $hold_misses hold and $electrical_misses slew or capacitance misses, buffering"
-  set net_pins [dict create]
-  foreach net [$block getNets] {
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    dict set net_pins [$net getName] [lsort $pins]
-  }
-  repair_design -slew_margin 5 -cap_margin 5
+  # The new nets are estimated from their global routes, which read low
+  # against the routed layout on the nets that missed, hence the margin of
+  # the stages before routing.
+  repair_design -slew_margin 15 -cap_margin 15
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+
+  # Only new and resized cells may move in legalisation.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] \
+        && [footprint [dict get $masters $name]] eq [footprint [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  check_placement -verbose
+
+  # Cells that are new, resized or moved
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      dict set touched $name "- [[$inst getMaster] getName]"
+    } elseif {[footprint [dict get $masters $name]] ne [footprint [[$inst getMaster] getName]] \
+        || [dict get $places $name] ne [$inst getLocation]} {
+      dict set touched $name "[dict get $masters $name] [[$inst getMaster] getName]"
+    }
+  }
+  # A net is routed again if one of its cells is touched, if its pins
+  # changed, or if the incremental router took up its wires.
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    set pins {}
+    set moved 0
+    foreach iterm [$net getITerms] {
+      set inst_name [[$iterm getInst] getName]
+      lappend pins "$inst_name/[[$iterm getMTerm] getName]"
+      if {[dict exists $touched $inst_name]} {
+        set moved 1
+      }
+    }
+    if {!$moved && [dict exists $net_pins $name] && [dict get $net_pins $name] eq [lsort $pins] \
+        && (![dict exists $wired $name] || [$net getWire] ne "NULL")} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend route_nets $name
+  }
+  dict for {name change} $touched {
+    lappend buffered_cells "$name $change"
+  }
+}
+# The database for flow/route_changed.sh: the changed nets without wires,
+# every other net as routed. Written before the Vt swaps, which the
+# incremental router would also take up.
+write_db $output_dir/repair_placed.odb
+foreach {file lines} [list $output_dir/repair_nets.txt $route_nets $output_dir/repair_changes.txt $buffered_cells] {
+  set out [open $file w]
+  foreach line $lines {
+    puts $out $line
+  }
+  close $out
 }
 
 # Setup by Vt swap
@@ -108,83 +190,23 @@ foreach inst [$block getInsts] {
   }
 }
 
-# New and resized cells are legalised and their nets routed again.
-set rerouted 0
-if {$buffering} {
-  # Only new and resized cells may move in legalisation.
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] \
-        && [regsub {_[A-Z]+$} [dict get $masters $name] {}] eq [regsub {_[A-Z]+$} [[$inst getMaster] getName] {}]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  global_connect
-
-  # Wires of the nets whose pins changed or moved are taken up.
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set pins {}
-    set moved 0
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
-      if {![dict exists $masters [$inst getName]] || [regsub {_[A-Z]+$} [dict get $masters [$inst getName]] {}] \
-          ne [regsub {_[A-Z]+$} [[$inst getMaster] getName] {}]} {
-        set moved 1
-      }
-    }
-    set name [$net getName]
-    if {$moved || ![dict exists $net_pins $name] || [dict get $net_pins $name] ne [lsort $pins]} {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr rerouted
-    }
-  }
-}
-puts "repair: $changed_cells cells added or changed ($swapped Vt swaps), $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $output_dir/repair_congestion.rpt
-if {$rerouted > 0} {
-  # The router holds the whole routed layout as well, so it runs on fewer
-  # threads than the first routing to stay within memory.
-  set_thread_count 4
-  detailed_route -output_drc $output_dir/repair_violations.rpt -verbose 1
-}
-
-# The incremental global router took up the wires of every net on a swapped
-# cell (runs/repair-01). Without buffering, this session therefore writes
-# only the swaps, and flow/apply_swaps.tcl makes them on a copy of the
-# routed database. With buffering, the router has routed those nets again.
+# Swaps are made by flow/apply_swaps.tcl on the routed database, since the
+# incremental global router took up the wires of every net on a swapped
+# cell (runs/repair-01).
 set swap_list [open $output_dir/repair_swaps.txt w]
-if {$buffering} {
-  write_db $output_dir/repair_buffered.odb
-} else {
-  foreach swap $swaps {
-    puts $swap_list $swap
-  }
+foreach swap $swaps {
+  puts $swap_list $swap
 }
 close $swap_list
 
 # Reports
-# A Vt swap leaves the wires, so only rerouted nets call for a new extraction.
-if {$rerouted > 0} {
-  extract $scratch_dir/repair_final.spef
-}
+# New nets have estimated parasitics here; the final stage extracts them.
 set after [corner_figures]
 report_check_types -max_slew -max_capacitance -violators > $output_dir/repair_electrical_after.txt
 set report [open $output_dir/repair_report.txt w]
-puts $report "cells [llength [$block getInsts]], Vt swaps $swapped, cells added or changed $changed_cells, nets routed again $rerouted"
+puts $report "cells [llength [$block getInsts]], Vt swaps $swapped, cells added or changed $changed_cells, nets to route again [llength $route_nets]"
 puts $report "misses on the routed parasitics: hold $hold_misses, slew or capacitance $electrical_misses, [expr {$buffering ? "buffered" : "not buffered"}]"
+puts $report "figures after: the new nets estimated from their global routes"
 puts $report [format "%-22s %10s %10s" "" before after]
 foreach label {"slow setup worst" "slow hold worst" "fast setup worst" "fast hold worst" "TNS setup"} \
     was $before now $after {

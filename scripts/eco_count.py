@@ -10,21 +10,15 @@ import sys
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout_db import read_block  # noqa: E402
+
 LIMIT_PCT = 5.0
 
 # Taps, fill and decap carry no logic, and fill is placed again after every
 # round that moves a cell, so they are not counted.
 PHYSICAL_ONLY = ('CORE_WELLTAP', 'CORE_SPACER', 'ENDCAP')
 VT_SUFFIX = re.compile(r'_ASAP7_75t_(L|R|SL)$')
-
-
-def read_block(path):
-    if not os.path.isfile(path):
-        sys.exit(f'eco_count: no database {path}')
-    db = odb.dbDatabase.create()
-    if odb.read_db(db, path) is None or db.getChip() is None:
-        sys.exit(f'eco_count: cannot read {path}')
-    return db, db.getChip().getBlock()
 
 
 def instances(block):
@@ -73,8 +67,8 @@ def main():
     parser.add_argument('--list', help='file for the changed instances, one a line with its kinds')
     args = parser.parse_args()
 
-    base_db, base_block = read_block(args.base)
-    eco_db, eco_block = read_block(args.eco)
+    base_db, base_block = read_block(args.base, 'eco_count')
+    eco_db, eco_block = read_block(args.eco, 'eco_count')
     base_cells, base_macros = instances(base_block)
     eco_cells, eco_macros = instances(eco_block)
     if not base_cells:

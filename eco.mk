@@ -12,7 +12,7 @@ ECO_OWN_DIR := $(ECO_BUILD)/own_checks
 ECO_ROUNDS := round1
 ECO_LAST := $(ECO_BUILD)/$(lastword $(ECO_ROUNDS))
 
-.PHONY: eco $(addprefix eco-,$(ECO_ROUNDS)) eco-final eco-count eco-count-negative eco-scan-shift eco-signoff
+.PHONY: eco $(addprefix eco-,$(ECO_ROUNDS)) eco-round2 eco-final eco-count eco-count-negative eco-scan-shift eco-signoff
 
 eco: $(ECO_FINAL).gds
 
@@ -29,6 +29,27 @@ $(ECO_BUILD)/round1.hash: $(ECO_BASE).odb FORCE
 $(ECO_BUILD)/round1.odb: $(ECO_BUILD)/round1.hash
 	$(call run,eco_round1,env MLSD_ECO_INPUT=$(ECO_BASE).odb MLSD_ECO_SPEF=$(ECO_BASE).spef MLSD_ECO_OUTPUT=$(ECO_BUILD) $(ECO_OPENROAD) eco/round1.tcl)
 	$(call run,eco_round1_apply,env MLSD_SWAP_INPUT=$(ECO_BASE).odb MLSD_SWAP_LIST=$(ECO_BUILD)/round1_swaps.txt MLSD_SWAP_OUTPUT=$@ $(ECO_OPENROAD) flow/apply_swaps.tcl)
+
+# Round 2, measured but not in ECO_ROUNDS: long fan-out nets on the failing
+# paths split where the estimate gains, stacked buffers taken out and
+# drivers sized, then the changed nets routed with every other net held
+# (runs/eco-03). Its router misses corner spacing against the held wires
+# (runs/signoff-04), and the worst path did not improve.
+eco-round2: $(ECO_BUILD)/round2.odb
+
+ECO_ROUTING := flow/route_changed.sh flow/route_changed.tcl scripts/hold_nets.py scripts/splice_routes.py \
+  scripts/eco_wires.py scripts/layout_db.py eco/extract.tcl
+
+$(ECO_BUILD)/round2.hash: $(ECO_BUILD)/round1.odb FORCE
+	$(call stamp,$(ECO_BUILD)/round1.odb $(ECO_BUILD)/round1.spef $(ECO_CONFIG) eco/round2.tcl $(ECO_ROUTING))
+
+$(ECO_BUILD)/round2.odb: $(ECO_BUILD)/round2.hash
+	@rm -f $@ $(ECO_BUILD)/round2_routed.odb
+	$(call run,eco_round2,env MLSD_ECO_INPUT=$(ECO_BUILD)/round1.odb MLSD_ECO_SPEF=$(ECO_BUILD)/round1.spef MLSD_ECO_OUTPUT=$(ECO_BUILD) $(ECO_OPENROAD) eco/round2.tcl)
+	$(call run,eco_round2_route,env MLSD_ROUTE_THREADS=4 flow/route_changed.sh $(ECO_BUILD)/round2_placed.odb $(ECO_BUILD)/round2_nets.txt \
+	  $(ECO_BUILD)/round2_changes.txt $(ECO_BUILD)/round1.odb $(ECO_BUILD)/round2_routed.odb)
+	$(call run,eco_round2_extract,env MLSD_ECO_ROUND=round2 MLSD_ECO_INPUT=$(ECO_BUILD)/round2_routed.odb MLSD_ECO_SPEF=$(ECO_BUILD)/round2.spef $(ECO_OPENROAD) eco/extract.tcl)
+	mv $(ECO_BUILD)/round2_routed.odb $@
 
 # Final database, DEF, netlist, parasitics and GDS from the last round
 eco-final: $(ECO_FINAL).gds

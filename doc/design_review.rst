@@ -373,14 +373,23 @@ These findings changed the design or its flow.
        estimate. The engine 2 net has 99 loads on one BUFx10.
      - medium
      - A 15% slew margin after the tree and at global route (route-03) took
-       out the route-02 nets but not the engine 2 net. Open: a fanout limit
-       for repair_design is planned for the next rebuild.
-     - signoff-03 (slew row in signoff/pending)
+       out the route-02 nets but not the engine 2 net, whose far loads see
+       the resistance of a 147 um chain on M2 and M3. Buffering on the
+       extracted parasitics with only the changed nets routed (repair-02)
+       left no pin over, but its router broke the corner-to-corner spacing
+       rule against the held wires at 32 places, so it is off by default.
+       Open, in signoff/pending.
+     - runs/repair-02, runs/signoff-04, signoff-05 (slew row in
+       signoff/pending)
    * - D7
      - At 941 ps, Vt swaps alone clear 1,090 of 1,140 failing endpoints
        but leave the ``corr_steps`` trees of the event stage at -34.6 ps.
+       Their fan-out nets run 40 to 60 um on M2 and M3, and the far loads
+       see 21 to 54 ps of wire delay.
      - high
-     - Open: the second ECO round sizes and buffers those trees and routes
-       only the changed nets, because a detailed route of the whole routed
-       block does not fit in memory.
-     - runs/eco-02
+     - Open. A second round that splits the long fan-out nets into load
+       groups, removes stacked buffers and sizes drivers, with only the
+       changed nets routed, took TNS from -609 to -476 ps but left the
+       worst path at -34.7 ps, because the trunks to the new buffers stay
+       on M2 and M3. It is measured, not part of ``make signoff``.
+     - runs/eco-02, runs/eco-03

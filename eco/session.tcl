@@ -168,3 +168,45 @@ proc figure_lines {before after} {
   }
   return $lines
 }
+
+# Wire and cell delay of the failing paths
+# The delay from a driver pin to a load pin on a path is the net's wire
+# delay to that load. Each failing path is written with its totals and its
+# slowest wires, and every net with a wire over wire_limit is kept.
+proc wire_stages {file limit} {
+  set slow_nets [dict create]
+  set out [open $file w]
+  foreach path [failing_paths] {
+    set cell 0.0
+    set wire 0.0
+    set slow {}
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne ""} {
+        set delay [expr {$arrival - [lindex $previous 1]}]
+        if {[get_property $pin direction] eq "input"} {
+          set wire [expr {$wire + $delay}]
+          if {$delay >= $limit} {
+            set net [get_full_name [get_nets -of_objects $pin]]
+            lappend slow [format "%s to %s %.1f" $net [get_full_name $pin] $delay]
+            if {![dict exists $slow_nets $net] || [dict get $slow_nets $net] < $delay} {
+              dict set slow_nets $net $delay
+            }
+          }
+        } else {
+          set cell [expr {$cell + $delay}]
+        }
+      }
+      set previous [list $pin $arrival]
+    }
+    puts $out [format "%8.1f %s from %s cell %.1f wire %.1f" [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]] $cell $wire]
+    foreach line $slow {
+      puts $out "         $line"
+    }
+  }
+  close $out
+  return $slow_nets
+}

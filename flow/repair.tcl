@@ -59,8 +59,10 @@ set electrical_misses [regexp -all {VIOLATED} $electrical]
 # A detailed route of the whole routed layout did not fit in memory
 # (runs/repair-01), so the nets that the buffering changes are routed
 # afterwards by flow/route_changed.sh, in a session where every other net
-# is held as fixed wiring. MLSD_REPAIR_BUFFERS=0 turns the buffering off.
-set buffers_allowed [expr {![info exists ::env(MLSD_REPAIR_BUFFERS)] || $::env(MLSD_REPAIR_BUFFERS) != 0}]
+# is held as fixed wiring. That router does not see corner-to-corner
+# spacing against the held wires, which left 32 M2.S.6 and M3.S.6 errors
+# (runs/signoff-04), so buffering runs only with MLSD_REPAIR_BUFFERS=1.
+set buffers_allowed [expr {[info exists ::env(MLSD_REPAIR_BUFFERS)] && $::env(MLSD_REPAIR_BUFFERS) == 1}]
 set buffering [expr {$buffers_allowed && ($hold_misses > 0 || $electrical_misses > 0)}]
 if {!$buffering && ($hold_misses > 0 || $electrical_misses > 0)} {
   puts "repair: $hold_misses hold and $electrical_misses slew or capacitance misses left unbuffered"
@@ -157,8 +159,13 @@ if {$buffering} {
 }
 # The database for flow/route_changed.sh: the changed nets without wires,
 # every other net as routed. Written before the Vt swaps, which the
-# incremental router would also take up.
-write_db $output_dir/repair_placed.odb
+# incremental router would also take up. Without buffering it is the routed
+# database itself.
+if {$buffering} {
+  write_db $output_dir/repair_placed.odb
+} else {
+  file copy -force $input_db $output_dir/repair_placed.odb
+}
 foreach {file lines} [list $output_dir/repair_nets.txt $route_nets $output_dir/repair_changes.txt $buffered_cells] {
   set out [open $file w]
   foreach line $lines {

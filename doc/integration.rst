@@ -248,7 +248,7 @@ item                     ``mlsd``                     ``mlsd_eco``
 clk period               980 ps                       941 ps
 port budgets             40% and 50% of 980 ps        40% and 50% of 941 ps
 clk setup uncertainty    29.4 ps                      29.4 ps, kept from the base
-SLVT share (at most 35%) 8.5% of the cells          10.8% after round 1 (eco-02)
+SLVT share (at most 35%) 8.5% of the cells            10.8% after round 1 (eco-02)
 cells changed            none                         at most 5% of the base's standard
                                                       cells over all rounds (6,077);
                                                       2,840 after round 1 (eco-02)

@@ -1,5 +1,5 @@
 eco-02: ECO round 1 on route-03 at 941 ps, and its sign-off
-==========================================================
+===========================================================
 
 The first round of the ECO revision on the final base database of
 route-03, made and signed off by the same ``make signoff`` run as
@@ -62,7 +62,7 @@ The own checks on the round's database, in the same run:
 =========================== ================================ ==========
 check                       figure                           limit
 =========================== ================================ ==========
-changed cells               2,840 of 121,551 (2.34%), 0 flops 5%, 6,077
+changed cells               2,840 (2.34%), 0 flops          5%, 6,077
 scan shift                  16 chains, 12,870 flops pass
 SLVT share                  10.8% (13,164)                   35%
 region utilization          53.7 / 57.5 / 54.0%              70% each

@@ -21,7 +21,7 @@ cts-02     clock tree        -0.4 ps    -0.4 ps    7.7 ps --        --    125,31
 grt-01     global route      -24.4 ps   -620.8 ps  7.7 ps 0         --    125,629   routed without overflow
 route-01   detailed route    -10.8 ps   -134.0 ps  2.5 ps 0         0     120,656   first GDS; repair next
 signoff-01 sign-off          -10.8 ps   -134.0 ps  -21.8  0         0     120,656   misses in signoff/pending
-probe-941  STA, 941 ps      -49.8 ps   -14.6 ns   --     --        --    120,656   no RTL change, place fix
+probe-941  STA, 941 ps       -49.8 ps   -14.6 ns   --     --        --    120,656   no RTL change, place fix
 rtl-01     rtl check         --         --         --     --        --    113,944   arrays mapped word by word
 power-01   power             --         --         --     --        --    120,656   idle figures agree
 repair-01  routed repair     +1.6 ps    0.0 ps     2.5 ps 0         --    125,629   Vt swaps only after routing
@@ -36,4 +36,7 @@ route-03   final database    +4.7 ps    0.0 ps     2.1 ps 0         0     126,52
 signoff-03 sign-off          +4.7 ps    0.0 ps     2.1 ps 0         0     126,524   OPEN: slew only
 eco-02     ECO round 1       -34.6 ps   -609.4 ps  2.1 ps 0         0     126,524   2,840 swaps; sizing next
 views-01   hand-off views    --         --         --     --        --    126,524   both revisions' views built
+repair-02  routed repair     +4.7 ps    0.0 ps     10.0   0         0     126,640   buffers fix slew, not DRC
+signoff-04 sign-off          +4.7 ps    0.0 ps     10.0   0         0     126,640   FAIL: corner spacing
+eco-03     ECO round 2       -34.7 ps   -475.8 ps  2.1 ps 0         --    126,516   splits gain TNS, not WNS
 ========== ================= ========== ========== ====== ========= ===== ========= ============================

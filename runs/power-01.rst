@@ -18,7 +18,7 @@ sequential (with clock pins)     22.743        22.742        -0.001
 combinational                    30.042        29.974        -0.068
 standard cells                   71.655        71.584        -0.071
 macros, Liberty                  79.006        78.794        -0.212
-macros, 14 x 1.5 mW of the limits 21.000       not counted   --
+macros, 1.5 mW each (limits)     21.000        not counted   --
 total                            171.661       150.378       --
 ================================ ============= ============= ==========
 

@@ -75,3 +75,7 @@ passes. The check merges collinear pieces of one width before comparing,
 and falls back to the union of the metal where the pieces still differ.
 ``make route-check-negative`` shows it failing on a copy whose first net
 lost its wires.
+
+signoff-04 then found corner-to-corner spacing errors between the nets
+routed here and the held wires, so the buffering is off by default since
+commit 53b7e81 and runs only with MLSD_REPAIR_BUFFERS=1.

@@ -1,5 +1,5 @@
 route-03: detailed routing of grt-03, routed repair and final database
-=====================================================================
+======================================================================
 
 Detailed routing of grt-03 at commit 2eba2cf (flow/drt.tcl, eight
 threads), then the routed repair stage with same-footprint Vt swaps only

@@ -1,5 +1,5 @@
 signoff-03: sign-off of route-03, from a clean checkout
-======================================================
+=======================================================
 
 ``make signoff`` was run as one command in a fresh clone of commit
 b1a1766, with its build folder linked to the one that holds route-03.

@@ -1,5 +1,5 @@
 views-01: hand-off views of route-03 and eco-02
-==============================================
+===============================================
 
 ``make views`` in the clean clone of commit b1a1766 that ran signoff-03,
 on the final databases of route-03 (``mlsd``) and eco-02 (``mlsd_eco``).

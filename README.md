@@ -11,23 +11,27 @@ and a 6-bank decision ring.
 
 ![Routed layout, M2 to M7 and the power grid](runs/route-03.png)
 
-Neither revision is signed off. The base revision (`mlsd`, 980 ps) was
-rebuilt from the clock tree to GDS with the balanced root gates and a slew
-margin (runs/grt-03, route-03), and `make signoff`, run as one command in a
-clean clone of commit b1a1766 with the built database, gives SIGNOFF OPEN
-(runs/signoff-03): 27 checks pass, setup and hold included, and the one
-open check is slew on a single net of engine 2. The own local-skew target
-is missed at 40.0 ps after three attempts. The ECO revision (`mlsd_eco`,
-941 ps) has had its first round, Vt swaps only, which leaves -34.6 ps at SS
-on 50 endpoints and gives SIGNOFF FAIL on slack and the base's slew net
-(runs/eco-02). Each miss stands in signoff/pending with its figure and
-cause. The RTL is frozen (see below).
+Neither revision is signed off. The base revision (`mlsd`, 980 ps) is
+route-03 (runs/grt-03, route-03), and `make signoff`, run as one command in
+a clean clone of commit 53b7e81 with the built database, gives SIGNOFF
+OPEN (runs/signoff-05): 27 checks pass, setup and hold included, and the
+one open check is slew on a single net of engine 2. Buffering that net
+after routing fixed the slew but broke corner spacing where only the
+changed nets were routed (runs/repair-02, signoff-04), so it is off. The
+own local-skew target is missed at 40.0 ps. The ECO revision (`mlsd_eco`,
+941 ps) is judged after its first round, Vt swaps only, which leaves
+-34.6 ps at SS on 50 endpoints; a second round that splits the long
+fan-out nets was measured but gained nothing on the worst path (runs/eco-03).
+Each miss stands in signoff/pending with its figure, cause and attempts.
+The RTL is frozen (see below).
 
 ## Targets and measured results
 
-Base figures are from route-03 and signoff-03 (stages from the tree on at
-commit 2eba2cf, sign-off at commit b1a1766); ECO figures are from eco-02 at
-the same commit. Another run is named where it applies.
+Base figures are from route-03 and signoff-05 (stages from the tree on at
+commit 2eba2cf, routed repair and sign-off at commit 53b7e81; the final
+database is the same file that signoff-03 judged at b1a1766); ECO figures
+are from signoff-05 with round 1 (eco-02). Another run is named where it
+applies.
 
 | target | limit | base `mlsd` (980 ps) | ECO `mlsd_eco` (941 ps) |
 |---|---|---|---|
@@ -113,9 +117,14 @@ about 80 minutes side by side (signoff-03).
 
 The routed repair stage (flow/repair.tcl) repairs setup by Vt swaps only,
 which keep every wire, and makes them on a copy of the routed database
-(flow/apply_swaps.tcl). Buffering after routing is off unless
-MLSD_REPAIR_BUFFERS=1, because the detailed route of the whole routed
-block that it needs grew past the machine's 47 GB (runs/repair-01).
+(flow/apply_swaps.tcl). With MLSD_REPAIR_BUFFERS=1 it also buffers slew,
+capacitance and hold misses and routes only the changed nets, in a session
+where every other net is held as fixed wiring (flow/route_changed.sh),
+because a detailed route of the whole routed block does not fit in memory
+(runs/repair-01). That router does not check corner spacing against the
+held wires, which left 32 DRC errors (runs/signoff-04), so the buffering is
+off by default. The ECO's second round uses the same router and is run
+only by hand (`make eco-round2`, runs/eco-03).
 
 ## RTL freeze
 
@@ -130,29 +139,36 @@ starts at the first reset. It changes no netlist.
 The rows of signoff/pending, and what else is open, in short:
 
 - Slew: 11 pins at SS and 25 at FF, up to 0.338 ns, all on one net of
-  engine 2 that a single BUFx10 from placement drives into 99 gate inputs.
-  Centring high-fanout flops on their loads removed the route-01 nets, and a
-  15% slew margin after the tree and at global route removed the route-02
-  nets, but the routed slew of this net is more than 15% over its estimate.
-  The next rebuild gives repair_design a fanout limit. Buffering after
-  routing is off, since a detailed route of the whole routed block grew past
-  the machine's memory (runs/repair-01).
+  engine 2 that a single BUFx10 from placement drives into 99 gate inputs
+  over 147 um of M2 and M3. Centring high-fanout flops on their loads
+  removed the route-01 nets, and a 15% slew margin after the tree and at
+  global route removed the route-02 nets. Buffering after routing, with
+  only the changed nets routed, removed this one (repair-02) but left 32
+  corner-spacing errors against the held wires (signoff-04), so it is off.
+  The next attempt hands the held nets beside the new wires to the router
+  as routed nets.
 - Local skew is 40.0 ps routed against under 30 ps, after three attempts:
   the stock tree (46.6 ps), root gates fixed at the die centre (73.6 ps) and
   delay buffers that balance the gated branches (40.0 ps). The worst pairs
   run between the decision buffer and the engines' record registers.
 - Hold at FF is +2.1 ps in the block. A chip that times the block flat can
-  read a few ps less, so that margin is thin.
+  read a few ps less, so that margin is thin. The routed repair's hold
+  buffering at a 10 ps margin took it to +10.0 ps (repair-02), but it is
+  off with the rest of the buffering.
 - ECO at 941 ps: round 1 (Vt swaps) leaves -34.6 ps on the event stage's
-  `corr_steps` trees. A second round that sizes and buffers those trees and
-  routes only the changed nets is being tried on a copy of route-02 and is
-  not in the repository yet, so the ECO revision is not signed off.
+  `corr_steps` trees, whose fan-out nets run 40 to 60 um on M2 and M3. A
+  second round that splits those nets, removes stacked buffers and sizes
+  drivers took TNS from -609 to -476 ps but left the worst path at
+  -34.7 ps (eco-03), so `make signoff` does not run it. Next: the split
+  trunks on M4 to M7, and useful skew at the capture flops, which the tree
+  clocks 46 ps before the launching flops.
 - `make signoff` was run from a clean clone with the built database, not
   from an empty build folder; a full rebuild and both sign-offs take more
   than a working session on this machine.
 - Size is 113,944 cells against the requirement's about 50,000 (R12); the
   customer's view is needed.
-- Release 1.0 has not been made.
+- Release 1.0 has not been made, and `signoff run --release` has not been
+  run on either configuration.
 
 Four mutants survive the last draw (29 of 30 and 17 of 20 caught, against
 bars of 26 and 14). None can be seen at the ports, as far as the runs and

@@ -259,9 +259,10 @@ the LEF macro, the GDS top cell and the netlist module. The chip reads the
 views of one revision only, and the file and library names tell them apart.
 
 Neither revision is signed off yet. The base meets timing but misses the
-slew limit on one net and the local-skew target (signoff-03), and the ECO
-revision misses setup at 941 ps by 34.6 ps after its first round (eco-02).
-The README lists the open items.
+slew limit on one net and the local-skew target (signoff-03 and
+signoff-05, on the same database), and the ECO revision misses setup at
+941 ps by 34.6 ps after its first round (eco-02, signoff-05). The README
+lists the open items.
 
 Views
 -----

@@ -75,14 +75,27 @@ violations, and the wire check passed.
 Why it is not in the flow
 -------------------------
 
-The estimate held (within 1.4 ps per endpoint but one), so the method is
-sound, but the worst path did not move. Most splits lose: the trunk to a
+The routed figures came within 1.4 ps of the estimate at every endpoint
+but one, but the worst path did not move. Most splits lose: the trunk to a
 group buffer stays 40 to 60 um long on M2 and M3, and the buffer costs
 about what the smaller load saves. Estimated on M4, the same trunks take
 about half the delay. Also, signoff-04 showed that the router of
 flow/route_changed.sh misses corner spacing against the held wires. So
 round 2 stays out of ``ECO_ROUNDS``; ``make eco-round2`` runs it on the
 current round 1.
+
+A later session on the current round 1 found a fault in the round's
+estimate: with the SPEF read for each corner, as eco/session.tcl reads it,
+``est::estimate_parasitic_net`` leaves a net with no wire (every load of
+``net12162`` then arrives at the driver's own time), and each re-read of the
+SPEF keeps the old parasitics (about 1.1 GB a time). The estimate column
+above is therefore in doubt; the routed column comes from a separate
+extraction (eco/extract.tcl) and stands. With the SPEF read once for both
+corners and the long changed nets estimated as M4, the round estimated
+-34.6 ps, TNS -362.5 ps and 30 endpoints, with the 25 long nets given M4
+and M5 in global routing (marked as clock nets for the clock layer range).
+Its detailed route was stopped for memory while both sign-offs ran, so it
+has no routed figures.
 
 Not run: sign-off, DRC, equivalence and scan shift of round 2.
 Next: route the split trunks on M4 to M7, and useful skew at the capture

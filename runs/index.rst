@@ -39,4 +39,5 @@ views-01   hand-off views    --         --         --     --        --    126,52
 repair-02  routed repair     +4.7 ps    0.0 ps     10.0   0         0     126,640   buffers fix slew, not DRC
 signoff-04 sign-off          +4.7 ps    0.0 ps     10.0   0         0     126,640   FAIL: corner spacing
 eco-03     ECO round 2       -34.7 ps   -475.8 ps  2.1 ps 0         --    126,516   splits gain TNS, not WNS
+signoff-05 sign-off          +4.7 ps    0.0 ps     2.1 ps 0         0     126,524   OPEN: slew only; ECO OPEN
 ========== ================= ========== ========== ====== ========= ===== ========= ============================

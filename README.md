@@ -19,8 +19,8 @@ one open check is slew on a single net of engine 2. Buffering that net
 after routing fixed the slew but broke corner spacing where only the
 changed nets were routed (runs/repair-02, signoff-04), so it is off. The
 own local-skew target is missed at 40.0 ps. The ECO revision (`mlsd_eco`,
-941 ps) is judged after its first round, Vt swaps only, which leaves
--34.6 ps at SS on 50 endpoints; a second round that splits the long
+941 ps) gives SIGNOFF OPEN in the same run after its first round, Vt swaps
+only, which leaves -34.6 ps at SS on 50 endpoints; a second round that splits the long
 fan-out nets was measured but gained nothing on the worst path (runs/eco-03).
 Each miss stands in signoff/pending with its figure, cause and attempts.
 The RTL is frozen (see below).
@@ -113,7 +113,7 @@ checks on it, with the count of changed cells (scripts/eco_count.py) in
 place of the four-state run, which reads only the frozen RTL. A full
 rebuild of the base takes about four hours on this machine, more than half
 of it in detailed routing, and the two sign-offs with their own checks take
-about 80 minutes side by side (signoff-03).
+about 75 minutes side by side with ECO round 1 (signoff-05).
 
 The routed repair stage (flow/repair.tcl) repairs setup by Vt swaps only,
 which keep every wire, and makes them on a copy of the routed database
@@ -159,9 +159,11 @@ The rows of signoff/pending, and what else is open, in short:
   `corr_steps` trees, whose fan-out nets run 40 to 60 um on M2 and M3. A
   second round that splits those nets, removes stacked buffers and sizes
   drivers took TNS from -609 to -476 ps but left the worst path at
-  -34.7 ps (eco-03), so `make signoff` does not run it. Next: the split
-  trunks on M4 to M7, and useful skew at the capture flops, which the tree
-  clocks 46 ps before the launching flops.
+  -34.7 ps (eco-03), so `make signoff` does not run it. Its estimate was
+  found afterwards to leave re-estimated nets without wire when the SPEF is
+  read for each corner. Next: fix that, route the split trunks on M4 to M7,
+  and try useful skew at the capture flops, which the tree clocks 46 ps
+  before the launching flops.
 - `make signoff` was run from a clean clone with the built database, not
   from an empty build folder; a full rebuild and both sign-offs take more
   than a working session on this machine.

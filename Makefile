@@ -126,7 +126,7 @@ $(BUILD)/repair.odb: $(BUILD)/repair.hash
 	  $(BUILD)/repair_changes.txt $(BUILD)/route.odb $(BUILD)/repair_buffered.odb)
 	$(call run,repair_swaps,env MLSD_SWAP_LIST=$(BUILD)/repair_swaps.txt MLSD_SWAP_OUTPUT=$@ \
 	  MLSD_SWAP_INPUT=$(BUILD)/repair_buffered.odb $(OPENROAD) flow/apply_swaps.tcl)
-	@rm -f $(BUILD)/repair_placed.odb $(BUILD)/repair_buffered.odb $(BUILD)/repair_buffered_*.def
+	@rm -f $(BUILD)/repair_placed.odb $(BUILD)/repair_buffered.odb $(BUILD)/repair_buffered_*.def $(BUILD)/repair_buffered_*.guide
 
 # Fill, final database, netlist, parasitics and GDS
 final: $(BUILD)/final.gds

@@ -12,7 +12,8 @@ ECO_OWN_DIR := $(ECO_BUILD)/own_checks
 ECO_ROUNDS := round1
 ECO_LAST := $(ECO_BUILD)/$(lastword $(ECO_ROUNDS))
 
-.PHONY: eco $(addprefix eco-,$(ECO_ROUNDS)) eco-round2 eco-final eco-count eco-count-negative eco-scan-shift eco-signoff
+.PHONY: eco $(addprefix eco-,$(ECO_ROUNDS)) eco-round2 eco-round3 eco-final eco-count eco-count-negative \
+  eco-root-gates eco-root-gates-negative eco-scan-shift eco-signoff
 
 eco: $(ECO_FINAL).gds
 
@@ -30,26 +31,46 @@ $(ECO_BUILD)/round1.odb: $(ECO_BUILD)/round1.hash
 	$(call run,eco_round1,env MLSD_ECO_INPUT=$(ECO_BASE).odb MLSD_ECO_SPEF=$(ECO_BASE).spef MLSD_ECO_OUTPUT=$(ECO_BUILD) $(ECO_OPENROAD) eco/round1.tcl)
 	$(call run,eco_round1_apply,env MLSD_SWAP_INPUT=$(ECO_BASE).odb MLSD_SWAP_LIST=$(ECO_BUILD)/round1_swaps.txt MLSD_SWAP_OUTPUT=$@ $(ECO_OPENROAD) flow/apply_swaps.tcl)
 
-# Round 2, measured but not in ECO_ROUNDS: long fan-out nets on the failing
-# paths split where the estimate gains, stacked buffers taken out and
-# drivers sized, then the changed nets routed with every other net held
-# (runs/eco-03). Its router misses corner spacing against the held wires
-# (runs/signoff-04), and the worst path did not improve.
-eco-round2: $(ECO_BUILD)/round2.odb
-
+# Rounds 2 and 3 are measured but not in ECO_ROUNDS yet (runs/eco-04,
+# runs/eco-05). Each reads the database and parasitics of the round before
+# and routes its changed nets with every other net held.
 ECO_ROUTING := flow/route_changed.sh flow/route_changed.tcl scripts/hold_nets.py scripts/splice_routes.py \
   scripts/eco_wires.py scripts/layout_db.py eco/extract.tcl
 
+# Round 2: long fan-out nets on the failing paths split into load groups,
+# stacked buffers taken out and drivers sized. The long changed nets go to
+# the router as clock nets, which gives them M4 to M7, and are set back to
+# SIGNAL before extraction.
+eco-round2: $(ECO_BUILD)/round2.odb
+
 $(ECO_BUILD)/round2.hash: $(ECO_BUILD)/round1.odb FORCE
-	$(call stamp,$(ECO_BUILD)/round1.odb $(ECO_BUILD)/round1.spef $(ECO_CONFIG) eco/round2.tcl $(ECO_ROUTING))
+	$(call stamp,$(ECO_BUILD)/round1.odb $(ECO_BUILD)/round1.spef $(ECO_CONFIG) eco/round2.tcl scripts/spef_subset.py \
+	  eco/signal_nets.tcl $(ECO_ROUTING))
 
 $(ECO_BUILD)/round2.odb: $(ECO_BUILD)/round2.hash
 	@rm -f $@ $(ECO_BUILD)/round2_routed.odb
 	$(call run,eco_round2,env MLSD_ECO_INPUT=$(ECO_BUILD)/round1.odb MLSD_ECO_SPEF=$(ECO_BUILD)/round1.spef MLSD_ECO_OUTPUT=$(ECO_BUILD) $(ECO_OPENROAD) eco/round2.tcl)
 	$(call run,eco_round2_route,env MLSD_ROUTE_THREADS=4 flow/route_changed.sh $(ECO_BUILD)/round2_placed.odb $(ECO_BUILD)/round2_nets.txt \
 	  $(ECO_BUILD)/round2_changes.txt $(ECO_BUILD)/round1.odb $(ECO_BUILD)/round2_routed.odb)
+	$(call run,eco_round2_signal,env MLSD_ECO_INPUT=$(ECO_BUILD)/round2_routed.odb MLSD_ECO_NETS=$(ECO_BUILD)/round2_high_nets.txt \
+	  $(ECO_OPENROAD) eco/signal_nets.tcl)
 	$(call run,eco_round2_extract,env MLSD_ECO_ROUND=round2 MLSD_ECO_INPUT=$(ECO_BUILD)/round2_routed.odb MLSD_ECO_SPEF=$(ECO_BUILD)/round2.spef $(ECO_OPENROAD) eco/extract.tcl)
 	mv $(ECO_BUILD)/round2_routed.odb $@
+
+# Round 3: useful skew at the failing capture flops by delay buffers on
+# their leaf clock nets, with pads on the scan inputs that lose hold
+eco-round3: $(ECO_BUILD)/round3.odb
+
+$(ECO_BUILD)/round3.hash: $(ECO_BUILD)/round2.odb FORCE
+	$(call stamp,$(ECO_BUILD)/round2.odb $(ECO_BUILD)/round2.spef $(ECO_CONFIG) eco/round3.tcl $(ECO_ROUTING))
+
+$(ECO_BUILD)/round3.odb: $(ECO_BUILD)/round3.hash
+	@rm -f $@ $(ECO_BUILD)/round3_routed.odb
+	$(call run,eco_round3,env MLSD_ECO_INPUT=$(ECO_BUILD)/round2.odb MLSD_ECO_SPEF=$(ECO_BUILD)/round2.spef MLSD_ECO_OUTPUT=$(ECO_BUILD) $(ECO_OPENROAD) eco/round3.tcl)
+	$(call run,eco_round3_route,env MLSD_ROUTE_THREADS=4 flow/route_changed.sh $(ECO_BUILD)/round3_placed.odb $(ECO_BUILD)/round3_nets.txt \
+	  $(ECO_BUILD)/round3_changes.txt $(ECO_BUILD)/round2.odb $(ECO_BUILD)/round3_routed.odb)
+	$(call run,eco_round3_extract,env MLSD_ECO_ROUND=round3 MLSD_ECO_INPUT=$(ECO_BUILD)/round3_routed.odb MLSD_ECO_SPEF=$(ECO_BUILD)/round3.spef $(ECO_OPENROAD) eco/extract.tcl)
+	mv $(ECO_BUILD)/round3_routed.odb $@
 
 # Final database, DEF, netlist, parasitics and GDS from the last round
 eco-final: $(ECO_FINAL).gds
@@ -87,6 +108,27 @@ eco-count-negative: $(ECO_BASE).odb
 	@grep -q 'eco_count FAIL: .* instances changed, over the limit' $(ECO_OWN_DIR)/negative/eco_count.log
 	@grep -q 'eco_count FAIL: 1 flops added' $(ECO_OWN_DIR)/negative/eco_count.log
 	@echo "eco_count fails on a database over the limit and with a new flop, as it must"
+
+# The eleven root clock gates against the base: cell, place, pins, the
+# cells that drive them from clk and the registers that they clock
+eco-root-gates: $(ECO_BASE).odb $(ECO_FINAL).odb
+	@mkdir -p $(ECO_OWN_DIR)
+	$(OWN_PYTHON) scripts/root_gates.py $^ | tee $(ECO_OWN_DIR)/root_gates.log
+
+# Every clock gate moved one site east, and the buffers on the clk
+# port's net resized to BUFx2
+eco-root-gates-negative: $(ECO_BASE).odb
+	@mkdir -p $(ECO_OWN_DIR)/negative
+	@printf '%s\n' 'read_db $<' 'set block [ord::get_db_block]' \
+	  'foreach inst [$$block getInsts] { if {[string match ICG* [[$$inst getMaster] getName]]} { lassign [$$inst getLocation] x y; $$inst setPlacementStatus PLACED; $$inst setLocation [expr {$$x + 54}] $$y } }' \
+	  'foreach iterm [[[$$block findBTerm clk] getNet] getITerms] { set cell [[$$iterm getInst] getMaster]; if {[regsub {^BUFx[0-9]+f?_} [$$cell getName] BUFx2_ twin] && $$twin ne [$$cell getName]} { [$$iterm getInst] swapMaster [[ord::get_db] findMaster $$twin] } }' \
+	  'write_db $(ECO_OWN_DIR)/negative/root_gates_bad.odb' > $(ECO_OWN_DIR)/negative/root_gates_bad.tcl
+	$(ECO_OPENROAD) $(ECO_OWN_DIR)/negative/root_gates_bad.tcl > $(ECO_OWN_DIR)/negative/root_gates_bad.log 2>&1
+	@if $(OWN_PYTHON) scripts/root_gates.py $< $(ECO_OWN_DIR)/negative/root_gates_bad.odb > $(ECO_OWN_DIR)/negative/root_gates.log 2>&1; then \
+	  echo "root_gates passed a database with every root clock gate moved and its drive from clk resized"; exit 1; fi
+	@test $$(grep -c 'root_gates FAIL: .*: gate differs' $(ECO_OWN_DIR)/negative/root_gates.log) -eq 11
+	@grep -q 'root_gates FAIL: .*: drive differs' $(ECO_OWN_DIR)/negative/root_gates.log
+	@echo "root_gates fails on moved root clock gates and a resized drive from clk, as it must"
 
 # Scan shift through every chain of the ECO database, in a folder of its own
 eco-scan-shift: $(ECO_FINAL).odb

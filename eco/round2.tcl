@@ -2,7 +2,38 @@
 
 source eco/session.tcl
 set start_time [clock seconds]
-open_round round2 build/mlsd_eco/round1.odb build/mlsd_eco/round1.spef
+
+# The round's own session reads the SPEF once, into the parasitics that
+# both scenes share. Read with -corner, each scene gets parasitics of its
+# own, and est::estimate_parasitic_net then leaves a net with no wire at
+# all (net12162: every load at the driver's arrival, 48 ps of wire gone).
+# Both corners read the same file anyway.
+# The worst hold at FF reads about 2 ps lower in such a session than in
+# eco/extract.tcl on the same files (6.9 against 8.9 ps on routed round 2),
+# so the extracted figures decide.
+proc open_round_shared {name default_db default_spef} {
+  global round input_db input_spef output_dir block dont_use
+  set round $name
+  set input_db [expr {[info exists ::env(MLSD_ECO_INPUT)] ? $::env(MLSD_ECO_INPUT) : $default_db}]
+  set input_spef [expr {[info exists ::env(MLSD_ECO_SPEF)] ? $::env(MLSD_ECO_SPEF) : $default_spef}]
+  set output_dir [expr {[info exists ::env(MLSD_ECO_OUTPUT)] ? $::env(MLSD_ECO_OUTPUT) : "build/mlsd_eco"}]
+  file mkdir $output_dir
+  foreach path [list $input_db $input_spef] {
+    if {![file exists $path]} {
+      error "$round: no input $path"
+    }
+  }
+
+  read_db $input_db
+  read_corners
+  set_wire_models
+  set_dont_use $dont_use
+  read_eco_constraints
+  read_spef $input_spef
+  set block [ord::get_db_block]
+}
+
+open_round_shared round2 build/mlsd_eco/round1.odb build/mlsd_eco/round1.spef
 
 set before [timing_figures]
 write_failing_endpoints $output_dir/${round}_endpoints_before.txt
@@ -49,6 +80,65 @@ est::set_parasitics_src placement
 # 15 ps high on the two that run partly on M4 to M6. The platform's average
 # wire read up to 17 ps low on the same nets.
 set_wire_rc -signal -layer M2
+
+# Long changed nets (split trunks, nets that lost a stacked buffer) are
+# routed on M4 to M7 instead, so they are estimated with the RC of M4. On M2
+# a 40 to 60 um trunk to the group buffers costs about as much as the split
+# saves. The rates are set on each scene directly, because set_wire_rc adds
+# its layer to the estimator's layer list on every call.
+set high_span 25.0
+set high_nets [dict create]
+set wire_rates [dict create]
+foreach layer_name {M2 M4} {
+  dict set wire_rates $layer_name [est::dblayer_wire_rc [[ord::get_db_tech] findLayer $layer_name]]
+}
+
+proc set_signal_wire {layer_name} {
+  lassign [dict get $::wire_rates $layer_name] resistance capacitance
+  foreach scene [sta::scenes] {
+    est::set_h_wire_signal_rc_cmd $scene $resistance $capacitance
+    est::set_v_wire_signal_rc_cmd $scene $resistance $capacitance
+  }
+}
+
+# Half perimeter of a net's pins, um
+proc net_span {db_net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$db_net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+}
+
+proc estimate_net {net} {
+  set db_net [sta::sta_to_db_net $net]
+  if {[net_span $db_net] >= $::high_span} {
+    dict set ::high_nets [$db_net getName] 1
+    set_signal_wire M4
+    est::estimate_parasitic_net $net
+    set_signal_wire M2
+  } else {
+    dict unset ::high_nets [$db_net getName]
+    est::estimate_parasitic_net $net
+  }
+}
+
+# Sorted instance/pin names of a net
+proc net_pins {db_net} {
+  return [lsort [lmap iterm [$db_net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+}
+
+proc pins_changed {db_net} {
+  set name [$db_net getName]
+  return [expr {![dict exists $::original_pins $name] || [dict get $::original_pins $name] ne [net_pins $db_net]}]
+}
 
 proc inst_centre {inst} {
   set box [$inst getBBox]
@@ -99,7 +189,7 @@ proc estimate_nets {cell} {
   foreach pin [get_pins -of_objects $cell] {
     set net [get_nets -quiet -of_objects $pin]
     if {$net ne "" && [dict exists $::estimated_nets [get_full_name $net]]} {
-      est::estimate_parasitic_net $net
+      estimate_net $net
     }
   }
 }
@@ -119,26 +209,45 @@ proc remove_buffer {name} {
     connect_pin $input_net $load
   }
   dict set ::estimated_nets [get_full_name $input_net] 1
-  est::estimate_parasitic_net $input_net
+  estimate_net $input_net
   return $loads
 }
 
-# Extracted parasitics for every net that keeps its pins, the M2 estimate
-# for the others
+# Extracted parasitics for every net that keeps its pins, the estimate for
+# the others
+# Only the nets that got their pins back are read again, from a copy of
+# the SPEF that holds just them, into the shared parasitics by name. A read
+# with -corner makes a new set of parasitics on every call and keeps the
+# old one, which cost 1.1 GB a read.
+set restore_count 0
+
 proc restore_parasitics {} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::input_spef
-  }
+  set restored {}
+  set changed {}
   dict for {name flag} $::estimated_nets {
     set net [get_nets -quiet $name]
     if {$net eq ""} {
       continue
     }
     set db_net [sta::sta_to_db_net $net]
-    set pins [lsort [lmap iterm [$db_net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
-    if {![dict exists $::original_pins [$db_net getName]] || [dict get $::original_pins [$db_net getName]] ne $pins} {
-      est::estimate_parasitic_net $net
+    if {[pins_changed $db_net]} {
+      lappend changed $net
+    } else {
+      lappend restored [$db_net getName]
     }
+  }
+  if {[llength $restored] > 0} {
+    incr ::restore_count
+    set list_file $::output_dir/${::round}_restore$::restore_count.txt
+    set subset $::output_dir/${::round}_restore$::restore_count.spef
+    set out [open $list_file w]
+    puts $out [join $restored \n]
+    close $out
+    puts [exec python3 scripts/spef_subset.py $::input_spef $list_file $subset]
+    read_spef -name default $subset
+  }
+  foreach net $changed {
+    estimate_net $net
   }
   sta::delays_invalid
 }
@@ -401,6 +510,19 @@ foreach pass {1 2 3} {
   }
 }
 
+# Every changed net once more with its own wire, in case a later edit
+# next to it left the resizer's estimate in its place
+dict for {name flag} $estimated_nets {
+  set net [get_nets -quiet $name]
+  if {$net eq ""} {
+    continue
+  }
+  if {[pins_changed [sta::sta_to_db_net $net]]} {
+    estimate_net $net
+  }
+}
+sta::delays_invalid
+
 set estimated [timing_figures]
 wire_stages $output_dir/${round}_wire_stages.txt $wire_limit
 set changed [changed_since $original]
@@ -525,6 +647,27 @@ set out [open $output_dir/${round}_nets.txt w]
 puts $out [join $route_nets \n]
 close $out
 
+# Nets for M4 to M7: those estimated on M4 and every other long net to
+# route again, measured after legalisation
+set route_high {}
+foreach name $route_nets {
+  set net [$block findNet $name]
+  if {[dict exists $high_nets $name] || [net_span $net] >= $high_span} {
+    lappend route_high $name
+  }
+}
+set out [open $output_dir/${round}_high_nets.txt w]
+puts $out [join $route_high \n]
+close $out
+
+# The global router gives a net of type CLOCK the clock layers, so the
+# listed nets go to the router as clock nets. Every other use of this
+# database must wait until eco/signal_nets.tcl has set them back to SIGNAL
+# on the routed copy.
+foreach name $route_high {
+  [$block findNet $name] setSigType CLOCK
+}
+
 set out [open $output_dir/${round}_changes.txt w]
 foreach name $changed {
   set was [expr {[dict exists $original $name] ? [dict get $original $name] : "-"}]
@@ -555,7 +698,7 @@ lappend lines ""
 lappend lines "nets split [llength $split_nets], buffers added [llength $new_buffers], stacked buffers taken out [llength $bypassed]"
 lappend lines "cells changed [expr {[llength $changed] + [llength $removed]}]: resized $resized, Vt only [expr {[llength $changed] - $resized - $added}], added $added, removed [llength $removed], moved in legalisation $moved"
 lappend lines [format "largest shift of a new buffer in legalisation %.2f um" $largest_shift]
-lappend lines "nets to route again [llength $route_nets]"
+lappend lines "nets to route again [llength $route_nets], on M4 to M7 [llength $route_high]"
 lappend lines [format "SLVT %d of %d standard cells, %.1f%%" $slvt_cells $standard_cells $slvt_pct]
 lappend lines "" "$round took [expr {[clock seconds] - $start_time}] s"
 write_round_report $output_dir/${round}_report.txt $lines

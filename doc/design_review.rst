@@ -377,10 +377,13 @@ These findings changed the design or its flow.
        the resistance of a 147 um chain on M2 and M3. Buffering on the
        extracted parasitics with only the changed nets routed (repair-02)
        left no pin over, but its router broke the corner-to-corner spacing
-       rule against the held wires at 32 places, so it is off by default.
-       Open, in signoff/pending.
-     - runs/repair-02, runs/signoff-04, signoff-05 (slew row in
-       signoff/pending)
+       rule against the held wires at 32 places. A check pass that routes
+       the new wires again beside their neighbours as ordinary nets
+       (repair-03) mended 3,568 markers to 13, but its last pass stopped on
+       a pin without access point, so buffering is off by default. Open, in
+       signoff/pending.
+     - runs/repair-02, runs/signoff-04, signoff-05, repair-03 (slew row
+       in signoff/pending)
    * - D7
      - At 941 ps, Vt swaps alone clear 1,090 of 1,140 failing endpoints
        but leave the ``corr_steps`` trees of the event stage at -34.6 ps.
@@ -388,8 +391,12 @@ These findings changed the design or its flow.
        see 21 to 54 ps of wire delay.
      - high
      - Open. A second round that splits the long fan-out nets into load
-       groups, removes stacked buffers and sizes drivers, with only the
-       changed nets routed, took TNS from -609 to -476 ps but left the
-       worst path at -34.7 ps, because the trunks to the new buffers stay
-       on M2 and M3. It is measured, not part of ``make signoff``.
-     - runs/eco-02, runs/eco-03
+       groups, removes stacked buffers and sizes drivers took TNS from -609
+       to -476 ps but left the worst path at -34.7 ps, because the trunks
+       to the new buffers stay on M2 and M3. Routed on M4 to M7, the same
+       round reached -30.9 ps. A third round that clocks the capture flops
+       later by buffers on their leaf clock nets reached -0.1 ps, but took
+       insertion to 411 ps against the 400 ps budget; its capped form
+       (397 ps) estimates -5.7 ps. Both were run by hand on the repair-02
+       base and are not yet part of ``make signoff``.
+     - runs/eco-02, runs/eco-03, runs/eco-04, runs/eco-05

@@ -19,8 +19,7 @@
 # The router does not judge corner spacing against special wiring, so a
 # third pass routes the new wires again together with every net whose
 # metal lies within MLSD_ROUTE_BESIDE um of theirs, all as ordinary nets
-# with their wires, and the router mends what breaks a rule between them
-# (passes three and four).
+# with their wires, and the router mends what breaks a rule between them.
 set -euo pipefail
 [ $# -eq 5 ] || { echo "usage: $0 PLACED NETS CHANGES BEFORE OUTPUT" >&2; exit 2; }
 placed=$1 nets=$2 changes=$3 before=$4 output=$5
@@ -32,8 +31,7 @@ name=$(basename "$output" .odb)
 threads=${MLSD_ROUTE_THREADS:-8}
 beside=${MLSD_ROUTE_BESIDE:-0.3}
 python_run="openroad -python -threads 2 -no_init -exit"
-rm -f "$output" "$dir/${name}_held.def" "$dir/${name}_routed.def" "$dir/${name}_routed_nets.txt" \
-  "$dir/${name}_beside.def" "$dir/${name}_beside.guide" "$dir/${name}_checked.def" "$dir/${name}_checked_nets.txt"
+rm -f "$output" "$dir/${name}"_*.def "$dir/${name}_beside.guide" "$dir/${name}"_*nets.txt "$dir/${name}_released.txt"
 
 if [ ! -s "$nets" ]; then
   # Nothing changed: the placed database is the routed one.
@@ -56,9 +54,23 @@ $python_run scripts/hold_nets.py "$dir/${name}_splice.odb" "$dir/${name}_routed_
 env MLSD_ROUTE_PASS=3 MLSD_ROUTE_INPUT="$dir/${name}_beside.def" MLSD_ROUTE_GUIDES="$dir/${name}_beside.guide" \
   MLSD_ROUTE_OUTPUT="$dir/${name}_checked.def" \
   MLSD_ROUTE_THREADS=$threads openroad -no_init -threads "$threads" -exit flow/route_changed.tcl
-env MLSD_ROUTE_PASS=4 MLSD_ROUTE_INPUT="$dir/${name}_checked.def" MLSD_ROUTE_OUTPUT="$dir/${name}_checked.def" \
-  MLSD_ROUTE_THREADS=$threads openroad -no_init -threads "$threads" -exit flow/route_changed.tcl
-$python_run scripts/splice_routes.py "$dir/${name}_splice.odb" "$dir/${name}_checked_nets.txt" "$dir/${name}_checked.def" "$dir/${name}_checked.odb"
-$python_run scripts/eco_wires.py "$before" "$dir/${name}_checked.odb" "$dir/${name}_checked_nets.txt"
+$python_run scripts/splice_routes.py "$dir/${name}_splice.odb" "$dir/${name}_checked_nets.txt" "$dir/${name}_checked.def" \
+  "$dir/${name}_checked.odb" --released "$dir/${name}_released.txt"
+cp "$dir/${name}_checked_nets.txt" "$dir/${name}_all_nets.txt"
+
+# Nets that the check pass released, routed with every other net held.
+# Read again in that pass, the kept nets would have wires but no guides,
+# and the router stopped on a pin without access point (runs/repair-03).
+if [ -s "$dir/${name}_released.txt" ]; then
+  $python_run scripts/hold_nets.py "$dir/${name}_checked.odb" "$dir/${name}_released.txt" "$dir/${name}_released_held.def"
+  env MLSD_ROUTE_PASS=1 MLSD_ROUTE_INPUT="$dir/${name}_released_held.def" MLSD_ROUTE_OUTPUT="$dir/${name}_released_routed.def" \
+    MLSD_ROUTE_THREADS=$threads openroad -no_init -threads "$threads" -exit flow/route_changed.tcl
+  env MLSD_ROUTE_INPUT="$dir/${name}_released_routed.def" MLSD_ROUTE_OUTPUT="$dir/${name}_released_routed.def" \
+    MLSD_ROUTE_THREADS=$threads openroad -no_init -threads "$threads" -exit flow/route_changed.tcl
+  $python_run scripts/splice_routes.py "$dir/${name}_checked.odb" "$dir/${name}_released_routed_nets.txt" \
+    "$dir/${name}_released_routed.def" "$dir/${name}_checked.odb"
+  cat "$dir/${name}_released_routed_nets.txt" >> "$dir/${name}_all_nets.txt"
+fi
+$python_run scripts/eco_wires.py "$before" "$dir/${name}_checked.odb" "$dir/${name}_all_nets.txt"
 mv "$dir/${name}_checked.odb" "$output"
 rm -f "$dir/${name}_splice.odb"

@@ -14,7 +14,7 @@
 # nets and their neighbours are all routed and none is special, and lets
 # the router find and mend what breaks a rule between them. It stops and
 # releases as the first pass does, routed nets in its violations too, and
-# a fourth pass routes what it released.
+# flow/route_changed.sh routes what it released in a held-net DEF again.
 source flow/config.tcl
 set eco_threads [expr {[info exists ::env(MLSD_ROUTE_THREADS)] ? $::env(MLSD_ROUTE_THREADS) : 4}]
 set_thread_count $eco_threads
@@ -54,7 +54,7 @@ foreach net [$block getNets] {
 }
 puts "route_changed: $unrouted nets to route"
 
-# A second or fourth pass with nothing released has nothing to do.
+# A second pass with nothing released has nothing to do.
 if {$unrouted == 0 && $pass != 3} {
   if {[file normalize $input_def] ne [file normalize $output_def]} {
     file copy -force $input_def $output_def

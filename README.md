@@ -16,14 +16,18 @@ route-03 (runs/grt-03, route-03), and `make signoff`, run as one command in
 a clean clone of commit 53b7e81 with the built database, gives SIGNOFF
 OPEN (runs/signoff-05): 27 checks pass, setup and hold included, and the
 one open check is slew on a single net of engine 2. Buffering that net
-after routing fixed the slew but broke corner spacing where only the
-changed nets were routed (runs/repair-02, signoff-04), so it is off. The
-own local-skew target is missed at 40.0 ps. The ECO revision (`mlsd_eco`,
-941 ps) gives SIGNOFF OPEN in the same run after its first round, Vt swaps
-only, which leaves -34.6 ps at SS on 50 endpoints; a second round that splits the long
-fan-out nets was measured but gained nothing on the worst path (runs/eco-03).
-Each miss stands in signoff/pending with its figure, cause and attempts.
-The RTL is frozen (see below).
+after routing fixes the slew, but the route of the changed nets broke
+corner spacing against the held wires (runs/repair-02, signoff-04), and
+the check pass added since stopped on a pin without access point in its
+last pass (runs/repair-03), so buffering is still off. The own local-skew
+target is missed at 40.0 ps. The ECO revision (`mlsd_eco`, 941 ps) gives
+SIGNOFF OPEN in the same run after its first round, Vt swaps only, which
+leaves -34.6 ps at SS on 50 endpoints. Two more rounds, run by hand on an
+earlier base, reached -30.9 ps (long nets on M4 to M7, runs/eco-04) and
+-0.1 ps (useful skew at the capture flops, runs/eco-05, over the insertion
+budget); they are in eco/ but not yet in `make signoff`. Each miss stands
+in signoff/pending with its figure, cause and attempts. The RTL is frozen
+(see below).
 
 ## Targets and measured results
 
@@ -88,6 +92,7 @@ pytest, GNU make, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
     make final        # scan, clock tree, routing, routed repair, final database and GDS
     make bumps        # the IR check's bump feed points, from the power grid
     make eco          # the ECO revision's rounds, final database and GDS
+    make eco-round3   # ECO rounds 2 and 3, run by hand, not yet in `make eco`
     make views        # hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC
     make signoff      # rebuilds to GDS, then signoff and the own checks
     make ci           # the test command
@@ -122,9 +127,17 @@ capacitance and hold misses and routes only the changed nets, in a session
 where every other net is held as fixed wiring (flow/route_changed.sh),
 because a detailed route of the whole routed block does not fit in memory
 (runs/repair-01). That router does not check corner spacing against the
-held wires, which left 32 DRC errors (runs/signoff-04), so the buffering is
-off by default. The ECO's second round uses the same router and is run
-only by hand (`make eco-round2`, runs/eco-03).
+held wires, which left 32 DRC errors (runs/signoff-04). A check pass now
+routes the new wires again beside their neighbours as ordinary nets with
+guides around their wires (scripts/hold_nets.py `--beside`), and the
+router mends what breaks a rule between them. In repair-03 it took 3,568
+markers down to 13, but the pass that routed the few nets it released
+stopped with DRT-1231, because the kept nets had no guides there. Those
+nets are now routed in a held-net DEF of their own, which was done by
+hand for repair-03 and has not yet run through `make`, so buffering stays
+off by default. The ECO's rounds
+2 and 3 use the same router and are run only by hand (`make eco-round2`,
+`make eco-round3`; runs/eco-04, eco-05).
 
 ## RTL freeze
 
@@ -144,9 +157,13 @@ The rows of signoff/pending, and what else is open, in short:
   removed the route-01 nets, and a 15% slew margin after the tree and at
   global route removed the route-02 nets. Buffering after routing, with
   only the changed nets routed, removed this one (repair-02) but left 32
-  corner-spacing errors against the held wires (signoff-04), so it is off.
-  The next attempt hands the held nets beside the new wires to the router
-  as routed nets.
+  corner-spacing errors against the held wires (signoff-04). The check
+  pass that hands the neighbours of the new wires to the router as routed
+  nets ran in repair-03, and its last pass stopped with DRT-1231 on a
+  scan-enable pin, with the kept nets lacking guides in that pass. The
+  released nets are now routed in a held-net pass of their own, done by
+  hand for repair-03. Next: the buffered repair through `make`, then
+  sign-off.
 - Local skew is 40.0 ps routed against under 30 ps, after three attempts:
   the stock tree (46.6 ps), root gates fixed at the die centre (73.6 ps) and
   delay buffers that balance the gated branches (40.0 ps). The worst pairs
@@ -156,14 +173,17 @@ The rows of signoff/pending, and what else is open, in short:
   buffering at a 10 ps margin took it to +10.0 ps (repair-02), but it is
   off with the rest of the buffering.
 - ECO at 941 ps: round 1 (Vt swaps) leaves -34.6 ps on the event stage's
-  `corr_steps` trees, whose fan-out nets run 40 to 60 um on M2 and M3. A
-  second round that splits those nets, removes stacked buffers and sizes
-  drivers took TNS from -609 to -476 ps but left the worst path at
-  -34.7 ps (eco-03), so `make signoff` does not run it. Its estimate was
-  found afterwards to leave re-estimated nets without wire when the SPEF is
-  read for each corner. Next: fix that, route the split trunks on M4 to M7,
-  and try useful skew at the capture flops, which the tree clocks 46 ps
-  before the launching flops.
+  `corr_steps` trees, whose fan-out nets run 40 to 60 um on M2 and M3.
+  Round 2 splits those nets and now routes the long ones on M4 to M7
+  (eco-04: -30.9 ps, 31 endpoints). Round 3 clocks the failing
+  `sum_correlation` flops later by buffers on their leaf clock nets
+  (eco-05: -0.1 ps, 1 endpoint), but without a cap it took clk insertion to
+  411 ps against the 400 ps budget; the committed round caps it at 397 ps
+  and estimates -5.7 ps. Both were run by hand on the repair-02 base,
+  without the router's check pass, and are not in `make signoff`. Round 3
+  changes the tree below the root gates, so signoff/mlsd_eco.toml must then
+  drop `clock_tree` from its frozen keys, with scripts/root_gates.py
+  (`make eco-root-gates`) holding the eleven root clock gates to the base.
 - `make signoff` was run from a clean clone with the built database, not
   from an empty build folder; a full rebuild and both sign-offs take more
   than a working session on this machine.

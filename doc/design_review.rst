@@ -377,11 +377,10 @@ These findings changed the design or its flow.
        the resistance of a 147 um chain on M2 and M3. Buffering on the
        extracted parasitics with only the changed nets routed (repair-02)
        left no pin over, but its router broke the corner-to-corner spacing
-       rule against the held wires at 32 places. A check pass that routes
-       the new wires again beside their neighbours as ordinary nets
-       (repair-03) mended 3,568 markers to 13, but its last pass stopped on
-       a pin without access point, so buffering is off by default. Open, in
-       signoff/pending.
+       rule against the held wires at 32 places. Routing the neighbours of
+       the new wires again as ordinary nets (repair-03) moved them next to
+       other held wires and raised the markers to 303 in a fifth of the
+       die, so buffering is off by default. Open, in signoff/pending.
      - runs/repair-02, runs/signoff-04, signoff-05, repair-03 (slew row
        in signoff/pending)
    * - D7

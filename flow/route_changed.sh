@@ -15,11 +15,6 @@
 # (flow/route_changed.tcl, two passes), scripts/splice_routes.py copies
 # their wires into the database, and scripts/eco_wires.py checks that every
 # other net kept each of its shapes.
-#
-# The router does not judge corner spacing against special wiring, so a
-# third pass routes the new wires again together with every net whose
-# metal lies within MLSD_ROUTE_BESIDE um of theirs, all as ordinary nets
-# with their wires, and the router mends what breaks a rule between them.
 set -euo pipefail
 [ $# -eq 5 ] || { echo "usage: $0 PLACED NETS CHANGES BEFORE OUTPUT" >&2; exit 2; }
 placed=$1 nets=$2 changes=$3 before=$4 output=$5
@@ -29,9 +24,8 @@ done
 dir=$(dirname "$output")
 name=$(basename "$output" .odb)
 threads=${MLSD_ROUTE_THREADS:-8}
-beside=${MLSD_ROUTE_BESIDE:-0.3}
 python_run="openroad -python -threads 2 -no_init -exit"
-rm -f "$output" "$dir/${name}"_*.def "$dir/${name}_beside.guide" "$dir/${name}"_*nets.txt "$dir/${name}_released.txt"
+rm -f "$output" "$dir/${name}_held.def" "$dir/${name}_routed.def" "$dir/${name}_routed_nets.txt"
 
 if [ ! -s "$nets" ]; then
   # Nothing changed: the placed database is the routed one.
@@ -47,30 +41,5 @@ env MLSD_ROUTE_PASS=1 MLSD_ROUTE_INPUT="$dir/${name}_held.def" MLSD_ROUTE_OUTPUT
 env MLSD_ROUTE_INPUT="$dir/${name}_routed.def" MLSD_ROUTE_OUTPUT="$dir/${name}_routed.def" \
   MLSD_ROUTE_THREADS=$threads openroad -no_init -threads "$threads" -exit flow/route_changed.tcl
 $python_run scripts/splice_routes.py "$placed" "$dir/${name}_routed_nets.txt" "$dir/${name}_routed.def" "$dir/${name}_splice.odb"
-
-# Check pass
-$python_run scripts/hold_nets.py "$dir/${name}_splice.odb" "$dir/${name}_routed_nets.txt" "$dir/${name}_beside.def" \
-  --beside "$beside" --guides "$dir/${name}_beside.guide"
-env MLSD_ROUTE_PASS=3 MLSD_ROUTE_INPUT="$dir/${name}_beside.def" MLSD_ROUTE_GUIDES="$dir/${name}_beside.guide" \
-  MLSD_ROUTE_OUTPUT="$dir/${name}_checked.def" \
-  MLSD_ROUTE_THREADS=$threads openroad -no_init -threads "$threads" -exit flow/route_changed.tcl
-$python_run scripts/splice_routes.py "$dir/${name}_splice.odb" "$dir/${name}_checked_nets.txt" "$dir/${name}_checked.def" \
-  "$dir/${name}_checked.odb" --released "$dir/${name}_released.txt"
-cp "$dir/${name}_checked_nets.txt" "$dir/${name}_all_nets.txt"
-
-# Nets that the check pass released, routed with every other net held.
-# Read again in that pass, the kept nets would have wires but no guides,
-# and the router stopped on a pin without access point (runs/repair-03).
-if [ -s "$dir/${name}_released.txt" ]; then
-  $python_run scripts/hold_nets.py "$dir/${name}_checked.odb" "$dir/${name}_released.txt" "$dir/${name}_released_held.def"
-  env MLSD_ROUTE_PASS=1 MLSD_ROUTE_INPUT="$dir/${name}_released_held.def" MLSD_ROUTE_OUTPUT="$dir/${name}_released_routed.def" \
-    MLSD_ROUTE_THREADS=$threads openroad -no_init -threads "$threads" -exit flow/route_changed.tcl
-  env MLSD_ROUTE_INPUT="$dir/${name}_released_routed.def" MLSD_ROUTE_OUTPUT="$dir/${name}_released_routed.def" \
-    MLSD_ROUTE_THREADS=$threads openroad -no_init -threads "$threads" -exit flow/route_changed.tcl
-  $python_run scripts/splice_routes.py "$dir/${name}_checked.odb" "$dir/${name}_released_routed_nets.txt" \
-    "$dir/${name}_released_routed.def" "$dir/${name}_checked.odb"
-  cat "$dir/${name}_released_routed_nets.txt" >> "$dir/${name}_all_nets.txt"
-fi
-$python_run scripts/eco_wires.py "$before" "$dir/${name}_checked.odb" "$dir/${name}_all_nets.txt"
-mv "$dir/${name}_checked.odb" "$output"
-rm -f "$dir/${name}_splice.odb"
+$python_run scripts/eco_wires.py "$before" "$dir/${name}_splice.odb" "$dir/${name}_routed_nets.txt"
+mv "$dir/${name}_splice.odb" "$output"

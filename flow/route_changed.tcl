@@ -10,11 +10,7 @@
 # The first pass stops after a few iterations if violations are left. Held
 # signal nets named in them are then released, unrouted, into the output
 # DEF, and a second pass on that DEF routes them with the nets already
-# routed kept as they are. A third pass reads a DEF in which the routed
-# nets and their neighbours are all routed and none is special, and lets
-# the router find and mend what breaks a rule between them. It stops and
-# releases as the first pass does, routed nets in its violations too, and
-# flow/route_changed.sh routes what it released in a held-net DEF again.
+# routed kept as they are.
 source flow/config.tcl
 set eco_threads [expr {[info exists ::env(MLSD_ROUTE_THREADS)] ? $::env(MLSD_ROUTE_THREADS) : 4}]
 set_thread_count $eco_threads
@@ -22,8 +18,7 @@ set start_time [clock seconds]
 
 set input_def $::env(MLSD_ROUTE_INPUT)
 set output_def $::env(MLSD_ROUTE_OUTPUT)
-set pass [expr {[info exists ::env(MLSD_ROUTE_PASS)] ? $::env(MLSD_ROUTE_PASS) : 2}]
-set releasing [expr {$pass == 1 || $pass == 3}]
+set first_pass [expr {[info exists ::env(MLSD_ROUTE_PASS)] && $::env(MLSD_ROUTE_PASS) == 1}]
 set report_dir [file dirname $output_def]
 set name [file rootname [file tail $output_def]]
 set violation_report $report_dir/${name}_violations.rpt
@@ -55,7 +50,7 @@ foreach net [$block getNets] {
 puts "route_changed: $unrouted nets to route"
 
 # A second pass with nothing released has nothing to do.
-if {$unrouted == 0 && $pass != 3} {
+if {$unrouted == 0} {
   if {[file normalize $input_def] ne [file normalize $output_def]} {
     file copy -force $input_def $output_def
   }
@@ -66,20 +61,13 @@ if {$unrouted == 0 && $pass != 3} {
   exit
 }
 
-# The global router leaves nets with wires alone, so the third pass reads
-# guides drawn around the kept wires instead.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-if {$pass == 3} {
-  read_guides $::env(MLSD_ROUTE_GUIDES)
-} else {
-  set_global_routing_layer_adjustment $signal_layers 0.25
-  global_route -congestion_iterations 30 -congestion_report_file $report_dir/${name}_congestion.rpt
-}
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -congestion_iterations 30 -congestion_report_file $report_dir/${name}_congestion.rpt
 
 # On the whole block the first pass stood at 5 to 13 violations from its
-# eighth iteration on, and a third pass at one from its sixth, so both
-# stop at the tenth.
-if {$releasing} {
+# eighth iteration on, so it stops at the tenth.
+if {$first_pass} {
   detailed_route -output_drc $violation_report -droute_end_iter 10 -verbose 1
 } else {
   detailed_route -output_drc $violation_report -verbose 1
@@ -110,10 +98,8 @@ foreach line [split [read $report] \n] {
         continue
       }
       set net [$block findNet [string range $source 4 end]]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} {
-        continue
-      }
-      if {[$net isSpecial] || ($pass == 3 && [$net getWire] ne "NULL")} {
+      if {$net ne "NULL" && [$net isSpecial] && [$net getSigType] eq "SIGNAL" \
+          && [$net getNonDefaultRule] eq "NULL"} {
         dict set blocking [$net getName] $net
       }
     }
@@ -121,16 +107,12 @@ foreach line [split [read $report] \n] {
 }
 close $report
 
-if {$releasing && $violations > 0 && [dict size $blocking] > 0} {
+if {$first_pass && $violations > 0 && [dict size $blocking] > 0} {
   dict for {net_name net} $blocking {
-    if {[$net isSpecial]} {
-      $net destroySWires
-      $net clearSpecial
-    } else {
-      odb::dbWire_destroy [$net getWire]
-    }
+    $net destroySWires
+    $net clearSpecial
   }
-  puts "route_changed: $violations violations, [dict size $blocking] held nets in them released for the next pass"
+  puts "route_changed: $violations violations, [dict size $blocking] held nets in them released for a second pass"
   set violations 0
 }
 

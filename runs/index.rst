@@ -42,5 +42,5 @@ eco-03     ECO round 2       -34.7 ps   -475.8 ps  2.1 ps 0         --    126,51
 signoff-05 sign-off          +4.7 ps    0.0 ps     2.1 ps 0         0     126,524   OPEN: slew only; ECO OPEN
 eco-04     ECO round 2       -30.9 ps   -368.6 ps  8.9 ps 0         --    126,644   trunks on M4-M7: -3.7 ps
 eco-05     ECO round 3       -0.1 ps    -0.1 ps    8.9 ps 0         --    126,683   insertion 411 ps: cap 397
-repair-03  routed repair     --         --         --     --        --    --        check pass: DRT-1231 in pass 4
+repair-03  routed repair     +4.7 ps    0.0 ps     9.5 ps 0         303   --        check pass: DRC worse
 ========== ================= ========== ========== ====== ========= ===== ========= ============================

@@ -4,8 +4,8 @@ repair-03: buffering after routing, with a check pass of the new wires
 This is repair-02 again, with one more step in flow/route_changed.sh. It
 ran on the route-03 database at commit fccce7a, as the first stage of
 ``make signoff`` in a clean clone, on six threads. It failed in its last
-pass, so no database came out and neither revision was signed off in
-that run.
+pass, so no database came out of make and neither revision was signed
+off in that run.
 
 signoff-04 had found 136 corner-spacing markers (32 in the DRC deck)
 between the nets that repair-02 routed again and the nets held as
@@ -70,9 +70,7 @@ at 40% of the first iteration against 17 to 22 GB in the other passes,
 and it stopped on a scan-enable pin that none of the changed nets touch.
 Both point at the kept nets without guides. The closing notes of the
 sign-off tool describe the same error on incremental routes of routed
-blocks. The next step is to route what pass three releases in a held-net
-pass of its own, from a database with pass three's wires spliced in, so
-that every net the router sees either has guides or is special.
+blocks.
 
 The run was then finished by hand, in a scratch folder, from the files
 it had left. The wires of pass three were spliced into the database, the
@@ -85,31 +83,53 @@ compared the result with route.odb::
     nets with two or more pins and no wire: before 0, after 0
     eco_wires PASS
 
-flow/route_changed.sh now does the same after its check pass
-(scripts/splice_routes.py ``--released`` leaves the released nets
-without wires, and scripts/hold_nets.py writes the DEF for their route).
-That sequence has not yet run through ``make``.
+That database (fill added, and the 140 Vt swaps of the repair list) was
+then judged by ``signoff run`` on a scratch copy of signoff/mlsd.toml that
+points at it, with ``--only routing,drc,electrical,slack`` (slack in a
+second run, since the first one read the database before the swaps and
+failed at -22.8 ps, the figure before the repair's swaps)::
 
-So buffering after routing is off by default again (MLSD_REPAIR_BUFFERS=1
-turns it on), and the base stays the route-03 database that signoff-05
-judged. ``make final`` at the commit that records this run reran the
-repair stage without buffering; its final database is byte for byte the
-file that signoff-05 judged (``cmp`` against a copy of it).
+    PASS  electrical   13 of 13 items passed, 814 s
+    PASS  slack        39 of 39 items passed, 583 s
+    figures: period_ns=0.98 setup_slack_ns=0.004707 hold_slack_ns=0.009519
+    FAIL  drc          3 of 5 items passed, 1295 s
+            fail rule/M2.S.6: 222 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (150.71, 104.89) in mlsd, ...
+            fail rule/M3.S.6: 81 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (148.89, 105.67) in mlsd, ...
+            note: the deck ran on 80 of the die's 400 windows; --seed draws others
 
-The buffering itself is repair-02's: repair_design split the slew net
-into two BUFx16f branches of 67 and 59 loads and added one BUFx2 on a
-third net, and hold repair at a 10 ps margin added 113 BUFx2 on scan
-paths. repair_report.txt::
+and from the routing check of the same run::
 
-    cells 126640, Vt swaps 140, cells added or changed 256, nets to route again 232
-    misses on the routed parasitics: hold 0, slew or capacitance 25, buffered
+    FAIL  routing      5 of 13 items passed, 2245 s
+            fail rules/Corner_Spacing/M2: 1119 in .../routing/violations.txt
+            fail rules/Corner_Spacing/M3: 451 in .../routing/violations.txt
+            fail rules/Corner_Spacing/M4: 16, M5: 4, M6: 1
+            fail rules/Lef58EolKeepOut/M4: 3, M5: 3; Lef58SpacingEndOfLine/M4: 1
 
-Weaknesses found on the way:
+The buffering did what it is for again: no slew pin over 0.32 ns, setup
++4.7 ps at SS and hold +9.5 ps at FF. But the check pass made the corner
+spacing worse, not better: 303 DRC markers in a fifth of the die against
+32 on the whole die in signoff-04, and 1,591 corner-spacing markers in the
+routing check against 136. The router mended the markers that it
+sees, between the ordinary nets, by moving the kept neighbours, and every
+moved neighbour that ends beside a held wire can break the corner rule
+that the router does not judge against special wiring. The 3,568 markers
+of pass three were mostly of that kind, so the pass moved thousands of
+wires into the blind spot that it was meant to close. This confirms the
+cause found in signoff-04, and shows that no ring of ordinary nets around
+the changed ones can close it while the rest is held as special wiring.
+
+The check pass, the guides and the release step are therefore taken out
+of flow/route_changed.sh again (they are in the history at commits fccce7a
+and c58f178), and buffering after routing stays off. A route of the
+changed nets that is clean must have every net beside them judged for
+corner spacing, which only a detailed route with those nets as ordinary
+nets does; the whole block as one such route did not fit in memory
+(repair-01).
+
+Also seen on the way:
 
 - The router's first three iterations cost about 11 minutes each on the
   kept nets while they change nothing, so pass three took 58 minutes.
-- Clock nets stay special in pass three, so a new wire beside a clock wire
-  is still not judged for corner spacing.
 - Editing flow/route_changed.tcl while a route was running broke a trial
   run: OpenROAD reads the script as it goes, and the run failed at its
   end with ``missing close-bracket``. Scripts that a running stage uses are

@@ -1,7 +1,6 @@
 """Scratch DEF for routing an ECO's changed nets with every other net held.
 
-Run as: openroad -python -no_init -exit scripts/hold_nets.py DB NETS DEF [--changes FILE] [--routed FILE]
-                                                               [--beside UM --guides FILE]
+Run as: openroad -python -no_init -exit scripts/hold_nets.py DB NETS DEF [--changes FILE --routed FILE]
 """
 
 import argparse
@@ -23,8 +22,6 @@ ACCESS_MARGIN = 100
 # a long net that still blocks a pin is released by the router's second pass.
 RELEASE_LENGTH = 20000
 BIN = 2000
-# Room around a kept wire in which the router may move it (dbu)
-GUIDE_MARGIN = 500
 VT_SUFFIX = re.compile(r'_ASAP7_75t_(L|R|SL)$')
 
 
@@ -68,51 +65,6 @@ def changed_cell_bins(block, changes):
     return bins
 
 
-# Metal boxes of the listed nets, grown by the distance and binned by layer
-def listed_bins(block, names, distance):
-    bins = {}
-    for name in names:
-        wire = block.findNet(name).getWire()
-        if wire is None:
-            continue
-        for layer, x1, y1, x2, y2 in wire_boxes(wire):
-            if layer.getType() != 'ROUTING':
-                continue
-            area = (x1 - distance, y1 - distance, x2 + distance, y2 + distance)
-            for x in range(area[0] // BIN, area[2] // BIN + 1):
-                for y in range(area[1] // BIN, area[3] // BIN + 1):
-                    bins.setdefault((layer.getName(), x, y), []).append(area)
-    return bins
-
-
-def near_listed(boxes, bins):
-    for layer, x1, y1, x2, y2 in boxes:
-        for x in range(x1 // BIN, x2 // BIN + 1):
-            for y in range(y1 // BIN, y2 // BIN + 1):
-                for ax1, ay1, ax2, ay2 in bins.get((layer.getName(), x, y), ()):
-                    if x1 < ax2 and ax1 < x2 and y1 < ay2 and ay1 < y2:
-                        return True
-    return False
-
-
-# Route guides of the kept nets from their own metal. The global router
-# leaves nets that have wires alone, so it gives them no guides.
-def write_guides(path, block, names, die):
-    with open(path, 'w') as out:
-        for name in names:
-            wire = block.findNet(name).getWire()
-            if wire is None:
-                continue
-            out.write(f'{name}\n(\n')
-            for layer, x1, y1, x2, y2 in wire_boxes(wire):
-                if layer.getType() != 'ROUTING':
-                    continue
-                out.write(f'{max(x1 - GUIDE_MARGIN, die.xMin())} {max(y1 - GUIDE_MARGIN, die.yMin())} '
-                          f'{min(x2 + GUIDE_MARGIN, die.xMax())} {min(y2 + GUIDE_MARGIN, die.yMax())} '
-                          f'{layer.getName()}\n')
-            out.write(')\n')
-
-
 def blocks_access(boxes, bins):
     for layer, x1, y1, x2, y2 in boxes:
         if layer.getName() not in ACCESS_LAYERS:
@@ -131,9 +83,6 @@ def main():
     parser.add_argument('nets', help='nets to route, one a line')
     parser.add_argument('def_file')
     parser.add_argument('--changes', help='changed cells, one a line: name, master before, master after')
-    parser.add_argument('--beside', type=float,
-                        help='keep the listed nets routed, and every net with metal this close to theirs (um)')
-    parser.add_argument('--guides', help='with --beside, route guides of the nets that keep their wires')
     parser.add_argument('--routed', help='file for every net to route, those listed and those released')
     args = parser.parse_args()
 
@@ -153,17 +102,6 @@ def main():
     # and routed again as well. Clock nets stay held, so that the tree keeps
     # its wires and skew.
     bins = changed_cell_bins(block, args.changes) if args.changes else {}
-
-    # The router does not find corner spacing between its own wires and
-    # special wiring (runs/signoff-04). For a check of the routed nets, they
-    # keep their wires, and so does every net whose metal comes within the
-    # distance of theirs on the same layer, so that the router judges each
-    # such pair and moves what breaks a rule.
-    beside = {}
-    if args.beside is not None:
-        distance = int(round(args.beside * block.getDbUnitsPerMicron()))
-        beside = listed_bins(block, routed, distance)
-    kept = []
     held = 0
     shapes = 0
     released = []
@@ -174,9 +112,6 @@ def main():
         if wire is not None:
             boxes = wire_boxes(wire)
             clock = net.getSigType() == 'CLOCK' or net.getNonDefaultRule() is not None
-            if beside and not clock and near_listed(boxes, beside):
-                kept.append(net.getName())
-                continue
             local = wire.getLength() <= RELEASE_LENGTH
             if bins and local and not clock and blocks_access(boxes, bins):
                 odb.dbWire.destroy(wire)
@@ -197,20 +132,16 @@ def main():
         if inst.getMaster().getType() == 'CORE_SPACER':
             odb.dbInst.destroy(inst)
 
-    if args.beside is None:
-        unrouted = [name for name in routed if block.findNet(name).getWire() is not None]
-        if unrouted:
-            sys.exit(f'hold_nets: {len(unrouted)} nets to route still have wires, such as {unrouted[0]}')
+    unrouted = [name for name in routed if block.findNet(name).getWire() is not None]
+    if unrouted:
+        sys.exit(f'hold_nets: {len(unrouted)} nets to route still have wires, such as {unrouted[0]}')
     odb.write_def(block, args.def_file)
-    if args.guides:
-        write_guides(args.guides, block, sorted(routed) + kept, block.getDieArea())
     if args.routed:
         with open(args.routed, 'w') as out:
-            for name in sorted(routed) + released + kept:
+            for name in sorted(routed) + released:
                 out.write(name + '\n')
     print(f'hold_nets: {held} nets held as special ({shapes} shapes), '
-          f'{len(routed)} to route, {len(released)} released beside changed cells '
-          f'and {len(kept)} kept routed beside the listed nets')
+          f'{len(routed)} to route and {len(released)} released beside changed cells')
 
 
 if __name__ == '__main__':

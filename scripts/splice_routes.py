@@ -1,6 +1,6 @@
 """Copy the wires of an ECO's changed nets from the scratch router's DEF into the database.
 
-Run as: openroad -python -no_init -exit scripts/splice_routes.py DB NETS DEF OUTPUT [--released FILE]
+Run as: openroad -python -no_init -exit scripts/splice_routes.py DB NETS DEF OUTPUT
 """
 
 import argparse
@@ -107,8 +107,6 @@ def main():
     parser.add_argument('nets', help='nets to copy, one a line')
     parser.add_argument('def_file', help='DEF written by eco/route_changed.tcl')
     parser.add_argument('output')
-    parser.add_argument('--released', help='file for the listed nets that the DEF leaves unrouted, which are then '
-                        'left without wires here too instead of failing')
     args = parser.parse_args()
 
     db, block = read_block(args.db, 'splice_routes')
@@ -136,27 +134,17 @@ def main():
         except ValueError as fault:
             faults.append(f'{name}: {fault}')
 
-    # A changed net with two or more pins and no wire is an open, unless the
-    # router released it for a pass of its own.
-    released = []
+    # A changed net with two or more pins and no wire is an open.
     for name in names:
         net = block.findNet(name)
         if net is not None and net.getWire() is None and len(net.getITerms()) + len(net.getBTerms()) > 1:
-            if args.released:
-                released.append(name)
-            else:
-                faults.append(f'{name} has no wires')
-    if args.released:
-        with open(args.released, 'w') as out:
-            for name in released:
-                out.write(name + '\n')
+            faults.append(f'{name} has no wires')
     for fault in faults:
         print(f'splice_routes FAIL: {fault}')
     if faults:
         sys.exit(1)
     odb.write_db(db, args.output)
-    print(f'splice_routes: {copied} of {len(names)} nets copied from {args.def_file} into {args.output}'
-          + (f', {len(released)} released unrouted' if args.released else ''))
+    print(f'splice_routes: {copied} of {len(names)} nets copied from {args.def_file} into {args.output}')
 
 
 if __name__ == '__main__':

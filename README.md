@@ -16,10 +16,10 @@ route-03 (runs/grt-03, route-03), and `make signoff`, run as one command in
 a clean clone of commit 53b7e81 with the built database, gives SIGNOFF
 OPEN (runs/signoff-05): 27 checks pass, setup and hold included, and the
 one open check is slew on a single net of engine 2. Buffering that net
-after routing fixes the slew, but the route of the changed nets broke
+after routing fixes the slew, but the route of the changed nets breaks
 corner spacing against the held wires (runs/repair-02, signoff-04), and
-the check pass added since stopped on a pin without access point in its
-last pass (runs/repair-03), so buffering is still off. The own local-skew
+routing their neighbours again as ordinary nets made it worse
+(runs/repair-03), so buffering is still off. The own local-skew
 target is missed at 40.0 ps. The ECO revision (`mlsd_eco`, 941 ps) gives
 SIGNOFF OPEN in the same run after its first round, Vt swaps only, which
 leaves -34.6 ps at SS on 50 endpoints. Two more rounds, run by hand on an
@@ -127,17 +127,13 @@ capacitance and hold misses and routes only the changed nets, in a session
 where every other net is held as fixed wiring (flow/route_changed.sh),
 because a detailed route of the whole routed block does not fit in memory
 (runs/repair-01). That router does not check corner spacing against the
-held wires, which left 32 DRC errors (runs/signoff-04). A check pass now
-routes the new wires again beside their neighbours as ordinary nets with
-guides around their wires (scripts/hold_nets.py `--beside`), and the
-router mends what breaks a rule between them. In repair-03 it took 3,568
-markers down to 13, but the pass that routed the few nets it released
-stopped with DRT-1231, because the kept nets had no guides there. Those
-nets are now routed in a held-net DEF of their own, which was done by
-hand for repair-03 and has not yet run through `make`, so buffering stays
-off by default. The ECO's rounds
-2 and 3 use the same router and are run only by hand (`make eco-round2`,
-`make eco-round3`; runs/eco-04, eco-05).
+held wires, which left 32 DRC errors (runs/signoff-04). A check pass that
+routed the new wires again beside their neighbours as ordinary nets
+(runs/repair-03) moved those neighbours into the same blind spot and
+left 303 DRC markers in a fifth of the die, so it was taken out again and
+the buffering is off by default. The ECO's rounds 2 and 3 use the same
+router and are run only by hand (`make eco-round2`, `make eco-round3`;
+runs/eco-04, eco-05).
 
 ## RTL freeze
 
@@ -157,13 +153,12 @@ The rows of signoff/pending, and what else is open, in short:
   removed the route-01 nets, and a 15% slew margin after the tree and at
   global route removed the route-02 nets. Buffering after routing, with
   only the changed nets routed, removed this one (repair-02) but left 32
-  corner-spacing errors against the held wires (signoff-04). The check
-  pass that hands the neighbours of the new wires to the router as routed
-  nets ran in repair-03, and its last pass stopped with DRT-1231 on a
-  scan-enable pin, with the kept nets lacking guides in that pass. The
-  released nets are now routed in a held-net pass of their own, done by
-  hand for repair-03. Next: the buffered repair through `make`, then
-  sign-off.
+  corner-spacing errors against the held wires (signoff-04). Handing the
+  neighbours of the new wires to the router as routed nets (repair-03)
+  kept slew, setup (+4.7 ps) and hold (+9.5 ps at FF) clean but raised
+  the corner-spacing markers to 303 in a fifth of the die, because the
+  router moved the neighbours next to other held wires. A clean route
+  needs every net beside the new wires judged as an ordinary net.
 - Local skew is 40.0 ps routed against under 30 ps, after three attempts:
   the stock tree (46.6 ps), root gates fixed at the die centre (73.6 ps) and
   delay buffers that balance the gated branches (40.0 ps). The worst pairs

@@ -59,11 +59,11 @@ set electrical_misses [regexp -all {VIOLATED} $electrical]
 # A detailed route of the whole routed layout did not fit in memory
 # (runs/repair-01), so the nets that the buffering changes are routed
 # afterwards by flow/route_changed.sh, in a session where every other net
-# is held as fixed wiring. That router does not judge corner spacing
-# against the held wires (runs/signoff-04), and routing the neighbours of
-# the new wires again made the errors more (runs/repair-03), so buffering
-# runs only with MLSD_REPAIR_BUFFERS=1.
-set buffers_allowed [expr {[info exists ::env(MLSD_REPAIR_BUFFERS)] && $::env(MLSD_REPAIR_BUFFERS) == 1}]
+# is held as fixed wiring. Those held wires once reached the router half a
+# width too long at each end, which hid corner-to-corner spacing from it
+# (runs/signoff-04, runs/repair-03); scripts/hold_nets.py now holds them
+# flush. MLSD_REPAIR_BUFFERS=0 leaves the misses unbuffered.
+set buffers_allowed [expr {![info exists ::env(MLSD_REPAIR_BUFFERS)] || $::env(MLSD_REPAIR_BUFFERS) != 0}]
 set buffering [expr {$buffers_allowed && ($hold_misses > 0 || $electrical_misses > 0)}]
 if {!$buffering && ($hold_misses > 0 || $electrical_misses > 0)} {
   puts "repair: $hold_misses hold and $electrical_misses slew or capacitance misses left unbuffered"

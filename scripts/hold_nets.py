@@ -117,9 +117,17 @@ def main():
                 odb.dbWire.destroy(wire)
                 released.append(net.getName())
                 continue
+            # The router reads a special box of shape NONE as a path whose
+            # ends reach half a width past the box, so a held wire looked
+            # 9 nm longer at each end on M2 and M3, and a new wire could end
+            # diagonally next to the real end, inside that phantom, where
+            # the corner-to-corner rule applies but the router saw a
+            # parallel neighbour (the M2.S.6 and M3.S.6 errors of
+            # runs/signoff-04 and runs/repair-03). Any other shape is read
+            # flush with the box, so the held wires are COREWIRE.
             special = odb.dbSWire.create(net, 'ROUTED')
             for layer, x1, y1, x2, y2 in boxes:
-                odb.dbSBox.create(special, layer, x1, y1, x2, y2, 'NONE')
+                odb.dbSBox.create(special, layer, x1, y1, x2, y2, 'COREWIRE')
             shapes += len(boxes)
             odb.dbWire.destroy(wire)
         net.setSpecial()

@@ -1,4 +1,4 @@
-# ECO round 3 at 941 ps: useful skew at the failing capture flops
+# ECO round 3 at 941 ps: useful skew at the failing capture flops and their launch flops
 
 source eco/session.tcl
 set start_time [clock seconds]
@@ -321,7 +321,249 @@ while {[llength $queue] > 0} {
   }
 }
 
-# Scan inputs of the delayed flops
+# Launch flops one level up
+# Where an endpoint is still short of setup_goal, the flops that launch its
+# paths under the goal are clocked from the input net of their leaf buffer.
+# That takes one buffer stage off their clock, about 27 ps at SS and 15 ps
+# at FF. A move is taken back if the flop then keeps under launch_margin at
+# its D pin, if a functional path that it launches keeps under hold_margin
+# at either corner, or if a register on its new net passes the insertion
+# cap. SRAM input pins count as functional paths here, so a flop that drives
+# a bank is kept only with its bank hold at FF checked again.
+proc clock_parent {name} {
+  set leaf [get_nets -of_objects [get_pins $name/CLK]]
+  set driver [get_pins -of_objects $leaf -filter "direction==output"]
+  if {[llength $driver] != 1 || ![string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} {
+    return {}
+  }
+  set parent [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"]]
+  set parent_driver [get_pins -of_objects $parent -filter "direction==output"]
+  if {[llength $parent_driver] != 1 || ![string match BUF* [get_property [get_cells -of_objects $parent_driver] ref_name]]} {
+    return {}
+  }
+  return [list [get_full_name $leaf] [get_full_name $parent]]
+}
+
+proc move_clock_pin {name from to} {
+  set pin [get_pins $name/CLK]
+  disconnect_pin [get_nets $from] $pin
+  connect_pin [get_nets $to] $pin
+  foreach net [list $from $to] {
+    dict set ::chain_nets $net 1
+    est::estimate_parasitic_net [get_nets $net]
+  }
+}
+
+# Hold of the functional paths that a flop launches, as the margin over
+# hold_margin and the endpoint that sets it. Its scan path is padded later,
+# like those of the delayed flops.
+proc launch_hold_margin {name} {
+  set worst 1e9
+  set worst_end ""
+  foreach scene {fast slow} {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -from [get_cells $name] -group_path_count 100 \
+        -endpoint_path_count 1 -sort_by_slack] {
+      set end [get_full_name [get_property $path endpoint]]
+      if {[string match */SI $end]} {
+        continue
+      }
+      if {[get_property $path slack] - $::hold_margin < $worst} {
+        set worst [expr {[get_property $path slack] - $::hold_margin}]
+        set worst_end "$end $scene"
+      }
+    }
+  }
+  return [list $worst $worst_end]
+}
+
+proc scan_captures {name} {
+  set captures {}
+  foreach path [find_timing_paths -path_delay min -scenes fast -from [get_cells $name] -group_path_count 100 \
+      -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    if {[string match */SI [get_full_name $end]]} {
+      lappend captures [get_full_name [get_cells -of_objects $end]]
+    }
+  }
+  return $captures
+}
+
+proc latest_insertion {} {
+  set latest 0.0
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise] / $::late_derate)}]
+  }
+  return $latest
+}
+
+# Clock arrivals before the moves
+set clock_before [dict create]
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  dict set clock_before [get_full_name $pin] [get_property $pin arrival_min_rise]
+}
+
+# A move that fails is tried again in the next pass, after the others.
+set raised {}
+set launch_lines {}
+set launch_tried [dict create]
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set candidates {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 20 \
+      -slack_max $setup_goal -sort_by_slack] {
+    set start [get_property $path startpoint]
+    if {[get_property $start is_port]} {
+      continue
+    }
+    set name [get_full_name [get_cells -of_objects $start]]
+    if {$name ni $candidates && $name ni $raised && $name ni $delayed && [llength [clock_parent $name]] > 0} {
+      lappend candidates $name
+    }
+  }
+
+  set kept 0
+  foreach name $candidates {
+    dict set launch_tried $name 1
+    lassign [clock_parent $name] leaf parent
+    set clock_pin [get_pins $name/CLK]
+    set late [get_property $clock_pin arrival_max_rise]
+    set early [get_property $clock_pin arrival_min_rise]
+    set setup_before [get_property [get_pins $name/D] slack_max]
+    set launched_before [get_property [get_pins -of_objects [get_cells $name] -filter "direction==output"] slack_max]
+
+    move_clock_pin $name $leaf $parent
+    set setup [get_property [get_pins $name/D] slack_max]
+    lassign [launch_hold_margin $name] hold hold_end
+    set latest [latest_insertion]
+    set line [format "pass %d %s from %s to %s: clock %+.1f ps at SS and %+.1f ps at FF, setup D %.1f to %.1f ps, launched %.1f to %.1f ps, launched hold %.1f ps over its margin at %s, latest insertion %.1f ps" \
+      $pass $name $leaf $parent [expr {[get_property $clock_pin arrival_max_rise] - $late}] \
+      [expr {[get_property $clock_pin arrival_min_rise] - $early}] $setup_before $setup \
+      $launched_before [get_property [get_pins -of_objects [get_cells $name] -filter "direction==output"] slack_max] \
+      $hold $hold_end $latest]
+    if {$setup < $launch_margin || $hold < 0 || $latest > $insertion_cap} {
+      move_clock_pin $name $parent $leaf
+      sta::delays_invalid
+      lappend launch_lines "$line, taken back"
+      continue
+    }
+    lappend raised $name
+    lappend launch_lines $line
+    incr kept
+  }
+  if {$kept == 0} {
+    break
+  }
+}
+
+# Registers on the new parent nets whose clock now comes later, from the
+# added load and the new estimate of the net, and the scan flops after the
+# moved ones
+set later {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  set name [get_full_name [get_cells -of_objects $pin]]
+  if {[get_property $pin arrival_min_rise] > [dict get $clock_before [get_full_name $pin]] + 0.5 && $name ni $delayed} {
+    lappend later $name
+  }
+}
+foreach name $raised {
+  foreach capture [scan_captures $name] {
+    if {$capture ni $later && $capture ni $delayed} {
+      lappend later $capture
+    }
+  }
+}
+
+# Vt swaps on the paths still short
+# The cells of the worst path into each endpoint still under setup_goal go
+# to SLVT, slowest stage first, until the endpoint reaches the goal. A swap
+# is taken back if it gains the endpoint under 0.5 ps or leaves a path
+# through the cell under hold_margin at either corner.
+proc hold_through {pin} {
+  set worst 1e9
+  foreach scene {fast slow} {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -through $pin -group_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+proc estimate_cell_nets {cell} {
+  foreach pin [get_pins -of_objects $cell] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [dict exists $::chain_nets [get_full_name $net]]} {
+      est::estimate_parasitic_net $net
+    }
+  }
+}
+
+# Combinational cells of a path that have an SLVT twin, slowest first
+proc swap_candidates {path} {
+  set stages {}
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "output"} {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      set twin [regsub {_ASAP7_75t_(L|R)$} $master _ASAP7_75t_SL]
+      if {$twin ne $master && ![[[sta::sta_to_db_inst $cell] getMaster] isSequential] \
+          && ![string match *xp* $master] && ![string match *x1p* $master] && [get_lib_cells -quiet */$twin] ne ""} {
+        lappend stages [list [expr {$arrival - $previous}] [get_full_name $cell] [get_full_name $pin] $twin]
+      }
+    }
+    set previous $arrival
+  }
+  return [lsort -real -decreasing -index 0 $stages]
+}
+
+set swap_lines {}
+set swap_tried [dict create]
+set stuck [dict create]
+for {set step 0} {$step < 40} {incr step} {
+  set target ""
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $setup_goal -sort_by_slack] {
+    if {![dict exists $stuck [get_full_name [get_property $path endpoint]]]} {
+      set target $path
+      break
+    }
+  }
+  if {$target eq ""} {
+    break
+  }
+  set endpoint [get_full_name [get_property $target endpoint]]
+  set slack_before [get_property $target slack]
+  set stage ""
+  foreach candidate [swap_candidates $target] {
+    if {![dict exists $swap_tried [lindex $candidate 1]]} {
+      set stage $candidate
+      break
+    }
+  }
+  if {$stage eq ""} {
+    dict set stuck $endpoint 1
+    continue
+  }
+  lassign $stage delay name output twin
+  dict set swap_tried $name 1
+  set master [get_property [get_cells $name] ref_name]
+  replace_cell [get_cells $name] $twin
+  estimate_cell_nets [get_cells $name]
+  set hold [hold_through [get_pins $output]]
+  set slack [get_property [get_pins $endpoint] slack_max]
+  set line [format "%s %s to %s, stage %.1f ps, %s %.1f to %.1f ps, hold through %.1f ps" $name $master $twin \
+    $delay $endpoint $slack_before $slack $hold]
+  if {$hold < $hold_margin || $slack < $slack_before + 0.5} {
+    replace_cell [get_cells $name] $master
+    estimate_cell_nets [get_cells $name]
+    lappend swap_lines "$line, taken back"
+    continue
+  }
+  lappend swap_lines $line
+}
+
+# Scan inputs of the delayed flops and of the registers clocked later
 # A later clock eats into the hold slack of the scan path into SI, which
 # has only 12 to 36 ps at FF. Where it falls under scan_hold_margin, a
 # chain on the SI pin alone pads the scan path; functional paths do not
@@ -333,7 +575,7 @@ proc scan_check {} {
 
 set scan_buffers {}
 set scan_lines {}
-foreach name $delayed {
+foreach name [concat $delayed $later] {
   set scan_pin $name/SI
   if {[get_pins -quiet $scan_pin] eq ""} {
     continue
@@ -436,6 +678,31 @@ foreach pin $delayed_pins {
   set delayed_hold_slow [expr {min($delayed_hold_slow, [hold_slack $pin slow])}]
 }
 
+# Worst hold at the pins of the flops moved up the tree and on the paths
+# that they launch
+set raised_hold [dict create fast 1e9 slow 1e9]
+foreach name $raised {
+  foreach scene {fast slow} {
+    set worst [dict get $raised_hold $scene]
+    foreach pin [get_pins -quiet [list $name/D $name/SI]] {
+      set worst [expr {min($worst, [hold_slack $pin $scene])}]
+    }
+    foreach path [find_timing_paths -path_delay min -scenes $scene -from [get_cells $name] -group_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    dict set raised_hold $scene $worst
+  }
+}
+set later_hold [dict create fast 1e9 slow 1e9]
+foreach name $later {
+  foreach pin [get_pins -quiet [list $name/D $name/SI]] {
+    foreach scene {fast slow} {
+      dict set later_hold $scene [expr {min([dict get $later_hold $scene], [hold_slack $pin $scene])}]
+    }
+  }
+}
+set latest [latest_insertion]
+
 write_failing_endpoints $output_dir/${round}_endpoints.txt
 report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded \
   -fields {input_pin capacitance slew fanout} > $output_dir/${round}_paths.txt
@@ -445,6 +712,10 @@ set out [open $output_dir/${round}_skew.txt w]
 puts $out [join $skew_lines \n]
 puts $out "scan inputs"
 puts $out [join $scan_lines \n]
+puts $out "launch flops"
+puts $out [join $launch_lines \n]
+puts $out "Vt swaps"
+puts $out [join $swap_lines \n]
 close $out
 
 # Nets to route again
@@ -503,9 +774,19 @@ if {[llength $delayed] > 0} {
   lappend lines [format "%-28s %10s %10.1f ps" "delayed flops insertion, SS" "" \
     [tcl::mathfunc::max {*}[lmap name $delayed {insertion $name}]]]
 }
+if {[llength $raised] > 0} {
+  lappend lines [format "%-28s %10s %10.1f ps" "raised flops hold, FF" "" [dict get $raised_hold fast]]
+  lappend lines [format "%-28s %10s %10.1f ps" "raised flops hold, SS" "" [dict get $raised_hold slow]]
+}
+if {[llength $later] > 0} {
+  lappend lines [format "%-28s %10s %10.1f ps" "later registers hold, FF" "" [dict get $later_hold fast]]
+  lappend lines [format "%-28s %10s %10.1f ps" "later registers hold, SS" "" [dict get $later_hold slow]]
+}
+lappend lines [format "%-28s %10s %10.1f ps" "clk insertion latest, SS" "" $latest]
 lappend lines ""
 lappend lines "capture flops delayed [llength $delayed] on [dict size $groups] leaf nets, clock buffers [llength $skew_buffers], scan-input buffers [llength $scan_buffers]"
-lappend lines "cells changed [llength $changed], moved in legalisation $moved"
+lappend lines "launch flops clocked one level up [llength $raised] of [dict size $launch_tried] tried, registers clocked later [llength $later], Vt swaps [llength [lsearch -all -inline -not $swap_lines {*taken back}]]"
+lappend lines "cells changed [llength $changed], moved in legalisation $moved, and [llength $raised] flops on a new clock net"
 lappend lines [format "largest shift of a new buffer in legalisation %.2f um" $largest_shift]
 lappend lines "nets to route again [llength $route_nets]"
 lappend lines [format "SLVT %d of %d standard cells, %.1f%%" $slvt_cells $standard_cells $slvt_pct]

@@ -380,9 +380,16 @@ These findings changed the design or its flow.
        rule against the held wires at 32 places. Routing the neighbours of
        the new wires again as ordinary nets (repair-03) moved them next to
        other held wires and raised the markers to 303 in a fifth of the
-       die, so buffering is off by default. Open, in signoff/pending.
-     - runs/repair-02, runs/signoff-04, signoff-05, repair-03 (slew row
-       in signoff/pending)
+       die. Two causes were then found: the held wires reached the router
+       half a width too long at each end, and the router does not judge
+       corner spacing against special wiring at all. With the wires held
+       flush (repair-04) slew, setup and hold (+10.0 ps at FF) pass and so
+       does the DRC deck, but the router's rule check still finds 10
+       markers on M2 beside nets routed again. Open, in signoff/pending;
+       the next step holds the nearby nets as ordinary nets with fixed
+       wiring.
+     - runs/repair-02, runs/signoff-04, repair-03, repair-04, signoff-07
+       (routing rows in signoff/pending)
    * - D7
      - At 941 ps, Vt swaps alone clear 1,090 of 1,140 failing endpoints
        but leave the ``corr_steps`` trees of the event stage at -34.6 ps.
@@ -396,6 +403,8 @@ These findings changed the design or its flow.
        round reached -30.9 ps. A third round that clocks the capture flops
        later by buffers on their leaf clock nets reached -0.1 ps, but took
        insertion to 411 ps against the 400 ps budget; its capped form
-       (397 ps) estimates -5.7 ps. Both were run by hand on the repair-02
+       (397 ps) estimates -5.7 ps. Clocking the launch flops of the last
+       three paths one tree level earlier as well estimates +4.3 ps with
+       no endpoint failing. These rounds were run by hand on the repair-02
        base and are not yet part of ``make signoff``.
-     - runs/eco-02, runs/eco-03, runs/eco-04, runs/eco-05
+     - runs/eco-02, runs/eco-03, runs/eco-04, runs/eco-05, runs/eco-06

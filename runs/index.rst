@@ -43,4 +43,8 @@ signoff-05 sign-off          +4.7 ps    0.0 ps     2.1 ps 0         0     126,52
 eco-04     ECO round 2       -30.9 ps   -368.6 ps  8.9 ps 0         --    126,644   trunks on M4-M7: -3.7 ps
 eco-05     ECO round 3       -0.1 ps    -0.1 ps    8.9 ps 0         --    126,683   insertion 411 ps: cap 397
 repair-03  routed repair     +4.7 ps    0.0 ps     9.5 ps 0         303   --        check pass: DRC worse
+eco-06     ECO round 3       +4.3 ps    0.0 ps     6.9 ps --        --    --        estimate: launch flops up
+repair-04  routed repair     +4.7 ps    0.0 ps     10.0   0         10    126,640   held wires flush: 136 to 10
+signoff-06 sign-off          +4.7 ps    0.0 ps     10.0   0         10    126,640   FAIL: stale rows, routing
+signoff-07 sign-off          +4.7 ps    0.0 ps     10.0   0         10    126,640   FAIL: check killed; ECO OPEN
 ========== ================= ========== ========== ====== ========= ===== ========= ============================

@@ -9,54 +9,55 @@ a programmable list of error events. The output to the soft-decision FEC is
 clock. The block holds 14 `fakeregfile_64x64` macros: an 8-bank sample ring
 and a 6-bank decision ring.
 
-![Routed layout, M2 to M7 and the power grid](runs/route-03.png)
+![Routed layout after the routed repair, M2 to M7 and the power grid](runs/repair-04.png)
 
 Neither revision is signed off. The base revision (`mlsd`, 980 ps) is
-route-03 (runs/grt-03, route-03), and `make signoff`, run as one command in
-a clean clone of commit 53b7e81 with the built database, gives SIGNOFF
-OPEN (runs/signoff-05): 27 checks pass, setup and hold included, and the
-one open check is slew on a single net of engine 2. Buffering that net
-after routing fixes the slew, but the route of the changed nets breaks
-corner spacing against the held wires (runs/repair-02, signoff-04), and
-routing their neighbours again as ordinary nets made it worse
-(runs/repair-03), so buffering is still off. The own local-skew
-target is missed at 40.0 ps. The ECO revision (`mlsd_eco`, 941 ps) gives
-SIGNOFF OPEN in the same run after its first round, Vt swaps only, which
-leaves -34.6 ps at SS on 50 endpoints. Two more rounds, run by hand on an
-earlier base, reached -30.9 ps (long nets on M4 to M7, runs/eco-04) and
--0.1 ps (useful skew at the capture flops, runs/eco-05, over the insertion
-budget); they are in eco/ but not yet in `make signoff`. Each miss stands
-in signoff/pending with its figure, cause and attempts. The RTL is frozen
-(see below).
+route-03 with the routed repair of repair-04. `make signoff`, run as one
+command in a clean clone of commit 19c5842 with the built database, gave
+SIGNOFF FAIL (runs/signoff-07) only because the kernel killed one tile of
+the routing check for memory while a probe ran beside it. Setup, hold
+(+10.0 ps at FF), slew, the DRC deck and LVS pass. The same database's
+routing check in signoff-06 found 7 corner-spacing and 3 end-of-line
+keep-out markers on M2 beside nets that the repair routed again with
+every other net held as special wiring (the router does not judge corner
+spacing against special wiring), and these stand in signoff/pending, so
+the base would read OPEN. The own local-skew target is missed at 40.0 ps. The ECO revision
+(`mlsd_eco`, 941 ps) gives SIGNOFF OPEN in the same run after its first
+round, Vt swaps only, which leaves -34.5 ps at SS on 53 endpoints, and it
+carries the base's routing markers. Rounds 2 and 3, run by hand on an
+earlier base, reached -30.9 ps (runs/eco-04) and -0.1 ps (runs/eco-05,
+over the insertion budget), and round 3 with earlier launch flops
+estimates +4.3 ps (runs/eco-06); they are in eco/ but not yet in `make
+signoff`. Each miss stands in signoff/pending with its figure, cause and
+attempts. The RTL is frozen (see below).
 
 ## Targets and measured results
 
-Base figures are from route-03 and signoff-05 (stages from the tree on at
-commit 2eba2cf, routed repair and sign-off at commit 53b7e81; the final
-database is the same file that signoff-03 judged at b1a1766); ECO figures
-are from signoff-05 with round 1 (eco-02). Another run is named where it
-applies.
+Base figures are from repair-04 and signoff-07 (routed repair at commit
+a478cb9 on route-03, sign-off at commit 19c5842), with the routing check
+from signoff-06 on the same database; ECO figures are from signoff-07 with
+round 1. Another run is named where it applies.
 
 | target | limit | base `mlsd` (980 ps) | ECO `mlsd_eco` (941 ps) |
 |---|---|---|---|
-| clk setup at SS | no negative slack | +4.7 ps | -34.6 ps, 50 endpoints (missed) |
-| hold at FF | no negative slack | +2.1 ps | +2.1 ps |
+| clk setup at SS | no negative slack | +4.7 ps | -34.5 ps, 53 endpoints (missed) |
+| hold at FF | no negative slack | +10.0 ps | +10.0 ps |
 | pclk, 5 ns | met | met | met |
 | scan shift, 100 MHz | met | met; 16 chains, 12,870 flops shift right | met; 16 chains shift right |
 | sustained throughput | 8 symbols a cycle | 8.0 | 8.0 |
 | latency, input to output | stated in doc/interface.rst | 222 cycles (218 plus slot wait) | 219 cycles |
 | size | about 50,000 cells | 113,944 cells at four events (synthesis) | same netlist |
 | die | 37,300 to 38,500 um2 | 37,896 um2, fixed | same outline |
-| cells changed by the ECO | at most 5% (6,077), no flop added | -- | 2,840 (2.34%), 0 flops |
-| SLVT share | at most 35% | 8.5% | 10.8% (round 1 report) |
+| cells changed by the ECO | at most 5% (6,083), no flop added | -- | 2,629 (2.16%), 0 flops |
+| SLVT share | at most 35% | 8.5% | 10.6% |
 | region utilization | at most 70% each | 53.7, 57.5, 54.0% | same placement |
-| layers | M1 to M7 signals, M8 and M9 power | M2 to M7, 0 router violations | same wires |
+| layers | M1 to M7 signals, M8 and M9 power | M2 to M7; DRC deck passes, 10 router-rule markers on M2 (missed) | same wires |
 | clock insertion at SS | at most 400 ps | 382.5 ps | same tree |
 | local skew at SS | under 30 ps | 40.0 ps (missed) | same tree |
-| slew | 0.32 ns | 11 pins at SS, 25 at FF, up to 0.338 ns (missed) | the same net |
-| idle power | at most 15% of full load | 12.7% (9.02 of 71.27 mW, cells at TT) | 12.7% (9.07 of 71.45 mW) |
+| slew | 0.32 ns | met, worst 0.309 ns at SS | met |
+| idle power | at most 15% of full load | 12.7% (9.02 of 71.28 mW, cells at TT) | 12.7% (9.06 of 71.45 mW) |
 | static IR drop | 3% per rail | 1.62% VDD, 1.37% VSS | 1.68% VDD, 1.41% VSS |
-| power on the workload, TT | stated | 171.3 mW (banks 100.0 mW) | 177.5 mW |
+| power on the workload, TT | stated | 171.4 mW (banks 100.0 mW) | 177.5 mW |
 | RTL against the netlist | rtl check passes | passes | passes |
 
 The measured size is 2.3 times the plan's estimate. The specification
@@ -118,22 +119,23 @@ checks on it, with the count of changed cells (scripts/eco_count.py) in
 place of the four-state run, which reads only the frozen RTL. A full
 rebuild of the base takes about four hours on this machine, more than half
 of it in detailed routing, and the two sign-offs with their own checks take
-about 75 minutes side by side with ECO round 1 (signoff-05).
+about 80 minutes side by side (signoff-07), and the routed repair about
+70 minutes (repair-04).
 
-The routed repair stage (flow/repair.tcl) repairs setup by Vt swaps only,
-which keep every wire, and makes them on a copy of the routed database
-(flow/apply_swaps.tcl). With MLSD_REPAIR_BUFFERS=1 it also buffers slew,
-capacitance and hold misses and routes only the changed nets, in a session
-where every other net is held as fixed wiring (flow/route_changed.sh),
-because a detailed route of the whole routed block does not fit in memory
-(runs/repair-01). That router does not check corner spacing against the
-held wires, which left 32 DRC errors (runs/signoff-04). A check pass that
-routed the new wires again beside their neighbours as ordinary nets
-(runs/repair-03) moved those neighbours into the same blind spot and
-left 303 DRC markers in a fifth of the die, so it was taken out again and
-the buffering is off by default. The ECO's rounds 2 and 3 use the same
-router and are run only by hand (`make eco-round2`, `make eco-round3`;
-runs/eco-04, eco-05).
+The routed repair stage (flow/repair.tcl) buffers slew, capacitance and
+hold misses on the extracted parasitics and repairs setup by Vt swaps,
+which keep every wire and are made on a copy of the routed database
+(flow/apply_swaps.tcl). Only the changed nets are routed again, in a
+session where every other net is held as special wiring
+(flow/route_changed.sh), because a detailed route of the whole routed
+block does not fit in memory (runs/repair-01). The held wires are written
+flush with their boxes; before that the router read them half a width
+longer at each end, which caused most of the corner-spacing errors of
+runs/signoff-04 and repair-03. The router still does not judge corner
+spacing against special wiring, which leaves the 10 markers of
+runs/repair-04. MLSD_REPAIR_BUFFERS=0 turns the buffering off. The ECO's
+rounds 2 and 3 use the same router and are run only by hand
+(`make eco-round2`, `make eco-round3`; runs/eco-04 to eco-06).
 
 ## RTL freeze
 
@@ -147,43 +149,44 @@ starts at the first reset. It changes no netlist.
 
 The rows of signoff/pending, and what else is open, in short:
 
-- Slew: 11 pins at SS and 25 at FF, up to 0.338 ns, all on one net of
-  engine 2 that a single BUFx10 from placement drives into 99 gate inputs
-  over 147 um of M2 and M3. Centring high-fanout flops on their loads
-  removed the route-01 nets, and a 15% slew margin after the tree and at
-  global route removed the route-02 nets. Buffering after routing, with
-  only the changed nets routed, removed this one (repair-02) but left 32
-  corner-spacing errors against the held wires (signoff-04). Handing the
-  neighbours of the new wires to the router as routed nets (repair-03)
-  kept slew, setup (+4.7 ps) and hold (+9.5 ps at FF) clean but raised
-  the corner-spacing markers to 303 in a fifth of the die, because the
-  router moved the neighbours next to other held wires. A clean route
-  needs every net beside the new wires judged as an ordinary net.
+- Routing rule check: 7 corner-spacing and 3 end-of-line keep-out
+  markers on M2, each beside a net that the routed repair buffered or
+  released and routed again (repair-04). The DRC deck passes. Three
+  attempts: the first buffered repair (136 markers, signoff-04), a check
+  pass that routed the neighbours again as ordinary nets (1,591,
+  repair-03), and the held wires written flush (10). A probe with
+  `drt::check_drc` showed that the router sees the first marker when the
+  neighbour is an ordinary net, with ROUTED or FIXED wiring, and not when
+  it is special wiring, so the next attempt holds the nets near the
+  changed ones as ordinary nets with FIXED wiring. The slew that the
+  buffering is for passes at every corner now (it was 11 pins at SS and 25
+  at FF, up to 0.338 ns, on one net of engine 2).
 - Local skew is 40.0 ps routed against under 30 ps, after three attempts:
   the stock tree (46.6 ps), root gates fixed at the die centre (73.6 ps) and
   delay buffers that balance the gated branches (40.0 ps). The worst pairs
   run between the decision buffer and the engines' record registers.
-- Hold at FF is +2.1 ps in the block. A chip that times the block flat can
-  read a few ps less, so that margin is thin. The routed repair's hold
-  buffering at a 10 ps margin took it to +10.0 ps (repair-02), but it is
-  off with the rest of the buffering.
-- ECO at 941 ps: round 1 (Vt swaps) leaves -34.6 ps on the event stage's
+- ECO at 941 ps: round 1 (Vt swaps) leaves -34.5 ps on the event stage's
   `corr_steps` trees, whose fan-out nets run 40 to 60 um on M2 and M3.
-  Round 2 splits those nets and now routes the long ones on M4 to M7
-  (eco-04: -30.9 ps, 31 endpoints). Round 3 clocks the failing
-  `sum_correlation` flops later by buffers on their leaf clock nets
-  (eco-05: -0.1 ps, 1 endpoint), but without a cap it took clk insertion to
-  411 ps against the 400 ps budget; the committed round caps it at 397 ps
-  and estimates -5.7 ps. Both were run by hand on the repair-02 base,
-  without the router's check pass, and are not in `make signoff`. Round 3
-  changes the tree below the root gates, so signoff/mlsd_eco.toml must then
-  drop `clock_tree` from its frozen keys, with scripts/root_gates.py
-  (`make eco-root-gates`) holding the eleven root clock gates to the base.
+  Round 2 splits those nets and routes the long ones on M4 to M7 (eco-04:
+  -30.9 ps, 31 endpoints). Round 3 clocks the failing `sum_correlation`
+  flops later by buffers on their leaf clock nets, capped at 397 ps of
+  insertion (eco-05: -0.1 ps routed without the cap, -5.7 ps estimated with
+  it), and now also clocks the limiting launch flops one tree level earlier
+  (eco-06: +4.3 ps estimated, none failing, local skew 52.5 ps). They were
+  run by hand on the repair-02 base and are not in `make signoff`. Before
+  they join it, scripts/eco_count.py must count flops whose clock pin moved
+  to another net (18 in eco-06), and signoff/mlsd_eco.toml must drop
+  `clock_tree` from its frozen keys, with scripts/root_gates.py (`make
+  eco-root-gates`) holding the eleven root clock gates to the base. Their
+  routes use the same router as the repair and need the same fix.
 - `make signoff` was run from a clean clone with the built database, not
   from an empty build folder; a full rebuild and both sign-offs take more
   than a working session on this machine.
 - Size is 113,944 cells against the requirement's about 50,000 (R12); the
   customer's view is needed.
+- Views: views-01 were built from the route-03 databases. The base's
+  final database is now repair-04's and the ECO's round 1 is new, and the
+  views were not built again (`make views eco-views`).
 - Release 1.0 has not been made, and `signoff run --release` has not been
   run on either configuration.
 

@@ -27,8 +27,13 @@ machine's last memory, so this verdict is an error of the run, not a
 judgement of the layout. The same database's routing check completed in
 signoff-06 with the 10 markers that the pending rows now name, and the
 ECO revision's check (same wires) completed here with the same 10, so the
-base would read OPEN. A rerun of the base's routing check alone was
-started afterwards; it is not part of this record.
+base would read OPEN. The base's routing check was then run again alone,
+in the same clone (``signoff run signoff/mlsd.toml --only routing -j 8``,
+its own output folder), and found the same 10 markers under the pending
+rows::
+
+    OPEN  routing      5 of 7 items passed
+    SIGNOFF PARTIAL mlsd (not signed off): 0 passed; open: routing; not run: ...
 
 Slew passes at every corner (worst 0.3087 ns at SS, on
 ``u_sample_buffer.read_bank[1][0]``), setup is +4.7 ps at SS and hold

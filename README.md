@@ -20,8 +20,9 @@ the routing check for memory while a probe ran beside it. Setup, hold
 routing check in signoff-06 found 7 corner-spacing and 3 end-of-line
 keep-out markers on M2 beside nets that the repair routed again with
 every other net held as special wiring (the router does not judge corner
-spacing against special wiring), and these stand in signoff/pending, so
-the base would read OPEN. The own local-skew target is missed at 40.0 ps. The ECO revision
+spacing against special wiring), and so did the routing check run again
+alone on this commit. These stand in signoff/pending, so the base reads
+OPEN on them. The own local-skew target is missed at 40.0 ps. The ECO revision
 (`mlsd_eco`, 941 ps) gives SIGNOFF OPEN in the same run after its first
 round, Vt swaps only, which leaves -34.5 ps at SS on 53 endpoints, and it
 carries the base's routing markers. Rounds 2 and 3, run by hand on an

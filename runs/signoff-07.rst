@@ -32,7 +32,7 @@ in the same clone (``signoff run signoff/mlsd.toml --only routing -j 8``,
 its own output folder), and found the same 10 markers under the pending
 rows::
 
-    OPEN  routing      5 of 7 items passed
+    OPEN  routing      5 of 7 items passed, 1740 s
     SIGNOFF PARTIAL mlsd (not signed off): 0 passed; open: routing; not run: ...
 
 Slew passes at every corner (worst 0.3087 ns at SS, on

@@ -288,7 +288,7 @@ idle-power: $(FINAL).odb
 	$(PYTHON) scripts/idle_power.py --database $< --netlist $(FINAL).v --spef $(FINAL).spef \
 	  --work $(OWN_DIR)/power | tee $(OWN_DIR)/idle_power.log
 
-own-checks-negative: slvt-share-negative region-utilization-negative clock-tree-report-negative idle-power-negative eco-count-negative route-check-negative
+own-checks-negative: slvt-share-negative region-utilization-negative clock-tree-report-negative idle-power-negative eco-count-negative eco-root-gates-negative route-check-negative
 
 # Every LVT cell swapped to its SLVT twin
 # The wire check of flow/route_changed.sh on a copy whose first routed

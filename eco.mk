@@ -9,7 +9,7 @@ ECO_CONFIG = $(CONFIG) flow/corners.tcl eco/session.tcl constraints/mlsd_eco_fun
 ECO_OWN_DIR := $(ECO_BUILD)/own_checks
 
 # Rounds in order; a round reads the database and parasitics of the one before
-ECO_ROUNDS := round1
+ECO_ROUNDS := round1 round2 round3
 ECO_LAST := $(ECO_BUILD)/$(lastword $(ECO_ROUNDS))
 
 .PHONY: eco $(addprefix eco-,$(ECO_ROUNDS)) eco-round2 eco-round3 eco-final eco-count eco-count-negative \
@@ -31,9 +31,8 @@ $(ECO_BUILD)/round1.odb: $(ECO_BUILD)/round1.hash
 	$(call run,eco_round1,env MLSD_ECO_INPUT=$(ECO_BASE).odb MLSD_ECO_SPEF=$(ECO_BASE).spef MLSD_ECO_OUTPUT=$(ECO_BUILD) $(ECO_OPENROAD) eco/round1.tcl)
 	$(call run,eco_round1_apply,env MLSD_SWAP_INPUT=$(ECO_BASE).odb MLSD_SWAP_LIST=$(ECO_BUILD)/round1_swaps.txt MLSD_SWAP_OUTPUT=$@ $(ECO_OPENROAD) flow/apply_swaps.tcl)
 
-# Rounds 2 and 3 are measured but not in ECO_ROUNDS yet (runs/eco-04,
-# runs/eco-05). Each reads the database and parasitics of the round before
-# and routes its changed nets with every other net held.
+# Rounds 2 and 3 each read the database and parasitics of the round before
+# and route their changed nets with every other net held.
 ECO_ROUTING := flow/route_changed.sh flow/route_changed.tcl scripts/hold_nets.py scripts/splice_routes.py \
   scripts/eco_wires.py scripts/layout_db.py eco/extract.tcl
 
@@ -94,20 +93,24 @@ eco-count: $(ECO_BASE).odb $(ECO_FINAL).odb
 	@mkdir -p $(ECO_OWN_DIR)
 	$(OWN_PYTHON) scripts/eco_count.py $^ --list $(ECO_OWN_DIR)/eco_changes.txt | tee $(ECO_OWN_DIR)/eco_count.log
 
-# Every LVT cell of the base swapped to SLVT, and one flop added
+# Every LVT cell of the base swapped to SLVT, one flop added, and one
+# flop's clock pin moved to the clk port's net
 eco-count-negative: $(ECO_BASE).odb
 	@mkdir -p $(ECO_OWN_DIR)/negative
 	@printf '%s\n' 'read_db $<' 'set block [ord::get_db_block]' \
 	  'foreach inst [$$block getInsts] { if {[regsub {_ASAP7_75t_L$$} [[$$inst getMaster] getName] _ASAP7_75t_SL twin]} { $$inst swapMaster [[ord::get_db] findMaster $$twin] } }' \
 	  'set flop [odb::dbInst_create $$block [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L] eco_negative_flop]' \
 	  '$$flop setLocation 20000 20000' '$$flop setPlacementStatus PLACED' \
+	  'set root [[$$block findBTerm clk] getNet]' \
+	  'foreach inst [$$block getInsts] { set pin [$$inst findITerm CLK]; if {[[$$inst getMaster] isSequential] && $$pin ne "NULL" && [$$pin getNet] ne "NULL" && [$$pin getNet] ne $$root} { $$pin disconnect; $$pin connect $$root; break } }' \
 	  'write_db $(ECO_OWN_DIR)/negative/eco_bad.odb' > $(ECO_OWN_DIR)/negative/eco_bad.tcl
 	$(ECO_OPENROAD) $(ECO_OWN_DIR)/negative/eco_bad.tcl > $(ECO_OWN_DIR)/negative/eco_bad.log 2>&1
 	@if $(OWN_PYTHON) scripts/eco_count.py $< $(ECO_OWN_DIR)/negative/eco_bad.odb > $(ECO_OWN_DIR)/negative/eco_count.log 2>&1; then \
 	  echo "eco_count passed a database with every LVT cell swapped and a new flop"; exit 1; fi
 	@grep -q 'eco_count FAIL: .* instances changed, over the limit' $(ECO_OWN_DIR)/negative/eco_count.log
 	@grep -q 'eco_count FAIL: 1 flops added' $(ECO_OWN_DIR)/negative/eco_count.log
-	@echo "eco_count fails on a database over the limit and with a new flop, as it must"
+	@grep -q 'reconnected 1$$' $(ECO_OWN_DIR)/negative/eco_count.log
+	@echo "eco_count fails on a database over the limit and with a new flop, and counts a flop clocked from another net, as it must"
 
 # The eleven root clock gates against the base: cell, place, pins, the
 # cells that drive them from clk and the registers that they clock
@@ -137,7 +140,7 @@ eco-scan-shift: $(ECO_FINAL).odb
 # Sign-off of the ECO revision, then the own checks on its final database.
 # The four-state simulation reads only the frozen RTL, so the base's run
 # stands for both revisions.
-ECO_OWN_CHECKS := eco-count eco-scan-shift slvt-share region-utilization clock-tree-report idle-power
+ECO_OWN_CHECKS := eco-count eco-root-gates eco-scan-shift slvt-share region-utilization clock-tree-report idle-power
 eco-signoff: $(ECO_FINAL).gds
 	@failed=""; \
 	$(SIGNOFF) run signoff/mlsd_eco.toml -j $(SIGNOFF_CORES) --record || failed="$$failed signoff"; \

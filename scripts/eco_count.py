@@ -40,7 +40,8 @@ def instances(block):
 
 
 def classify(base, eco):
-    kinds = {'added': [], 'removed': [], 'resized': [], 'vt_swapped': [], 'moved': [], 'pin_swapped': []}
+    kinds = {'added': [], 'removed': [], 'resized': [], 'vt_swapped': [], 'moved': [], 'pin_swapped': [],
+             'reconnected': []}
     for name in eco.keys() - base.keys():
         kinds['added'].append(name)
     for name in base.keys() - eco.keys():
@@ -57,6 +58,10 @@ def classify(base, eco):
         # Nets exchanged between pins of one cell leave its routed wires on the wrong pins.
         if was[4] != now[4] and sorted(net for _, net in was[4]) == sorted(net for _, net in now[4]):
             kinds['pin_swapped'].append(name)
+        # A pin moved to another net: a flop clocked from another point of
+        # the tree, or a load that a new buffer now drives.
+        elif was[4] != now[4]:
+            kinds['reconnected'].append(name)
     return kinds
 
 

@@ -13,10 +13,14 @@ synth = "build/mlsd/final.v"
 odb = "build/mlsd_eco/$stage.odb"
 gds = "build/mlsd_eco/final.gds"
 
-# Everything the ECO may not touch, against the base's final database
+# Everything the ECO may not touch, against the base's final database. The
+# clock tree below the root gates is not frozen: round 3 adds delay
+# buffers on leaf clock nets and clocks some launch flops one level up the
+# tree. The eleven root gates, their drive from clk and the registers that
+# each gate clocks are compared by scripts/root_gates.py (make eco-root-gates).
 [frozen]
 start = "build/mlsd/final.odb"
-keep = ["logic", "ports", "pins", "outline", "clock_tree"]
+keep = ["logic", "ports", "pins", "outline"]
 reason = "timing ECO from 980 to 941 ps: RTL, outline, pins, macro placement and the root clock gates are frozen, so only sizes, Vt, buffers and the places of changed cells may differ"
 
 # Changed instances over all rounds, within 5% of the base's standard cells

@@ -47,4 +47,5 @@ eco-06     ECO round 3       +4.3 ps    0.0 ps     6.9 ps --        --    --    
 repair-04  routed repair     +4.7 ps    0.0 ps     10.0   0         10    126,640   held wires flush: 136 to 10
 signoff-06 sign-off          +4.7 ps    0.0 ps     10.0   0         10    126,640   FAIL: stale rows, routing
 signoff-07 sign-off          +4.7 ps    0.0 ps     10.0   0         10    126,640   FAIL: check killed; ECO OPEN
+repair-05  routed repair     --         --         --     --        --    --        FIXED neighbours: memory
 ========== ================= ========== ========== ====== ========= ===== ========= ============================

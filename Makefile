@@ -13,7 +13,7 @@ export TMPDIR := /tmp
 RTL_FILES = $(shell $(PYTHON) flow/design_files.py design.json)
 CONFIG := flow/config.tcl flow/config.mk
 
-.PHONY: base-signoff all synth floorplan pdn bumps place scan cts grt route repair final views ci-flow check-floorplan check-floorplan-negative early ci ci-function ci-implementation picture route-picture signoff fourstate scan-shift scan-shift-negative slvt-share region-utilization clock-tree-report idle-power own-checks-negative slvt-share-negative region-utilization-negative clock-tree-report-negative idle-power-negative route-check-negative clean FORCE
+.PHONY: base-signoff all synth floorplan pdn bumps place scan cts grt route repair final views ci-flow check-floorplan check-floorplan-negative early ci ci-function ci-implementation picture route-picture signoff fourstate scan-shift scan-shift-negative slvt-share region-utilization clock-tree-report idle-power own-checks-negative slvt-share-negative region-utilization-negative clock-tree-report-negative idle-power-negative route-check-negative view-figures-negative clean FORCE
 
 all: place
 
@@ -177,7 +177,22 @@ define revision_views
 	@cd $(VIEWS_DIR) && for view in $(VIEWS_FILES); do \
 	  if [ ! -s $$view ]; then echo "views: $$view is missing or empty"; exit 1; fi; done
 	@ls -l $(VIEWS_DIR)
+	$(PYTHON) scripts/view_figures.py $(foreach corner,SS TT FF,$(VIEWS_DIR)/$(VIEWS_NAME)_$(corner).lib) | tee $(VIEWS_DIR)/$(VIEWS_NAME)_figures.txt
 endef
+
+# The Liberty check must fail on a view without one hold arc and on the
+# corners given in the wrong order.
+view-figures-negative:
+	@mkdir -p $(OWN_DIR)/negative
+	@test -s $(BUILD)/views/mlsd_SS.lib || { echo "view-figures-negative: make views first"; exit 1; }
+	sed '0,/hold_rising/s//hold_falling/' $(BUILD)/views/mlsd_SS.lib > $(OWN_DIR)/negative/views_SS.lib
+	@if $(PYTHON) scripts/view_figures.py $(OWN_DIR)/negative/views_SS.lib $(BUILD)/views/mlsd_TT.lib $(BUILD)/views/mlsd_FF.lib \
+	  > $(OWN_DIR)/negative/views_hold.log 2>&1; then echo "view_figures passed a view without a hold arc"; exit 1; fi
+	@grep -q 'view_figures FAIL: SS: input .* has no hold arc' $(OWN_DIR)/negative/views_hold.log
+	@if $(PYTHON) scripts/view_figures.py $(BUILD)/views/mlsd_FF.lib $(BUILD)/views/mlsd_TT.lib $(BUILD)/views/mlsd_SS.lib \
+	  > $(OWN_DIR)/negative/views_order.log 2>&1; then echo "view_figures passed the corners in the wrong order"; exit 1; fi
+	@grep -q 'clock-to-output not ordered SS > TT > FF' $(OWN_DIR)/negative/views_order.log
+	@echo "view_figures fails on a missing hold arc and on corners out of order, as it must"
 
 views: private VIEWS_NAME := mlsd
 views: private VIEWS_FINAL := $(BUILD)/final

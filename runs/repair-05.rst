@@ -50,11 +50,28 @@ nets costs the router memory in every tile it visits, not only where
 nets are routed. Nothing was written, and the committed flow is
 unchanged; the 10 markers stay in signoff/pending.
 
+A narrower probe
+----------------
+
+The same session then tried the narrow form at once, on repair-04's own
+routed repair database: only the 5,081 nets whose wires come within
+0.1 um of a wire of the 450 routed nets, on the same layer, were held as
+ordinary FIXED nets (the rest special, 4,300,463 shapes), and the 450
+nets were routed again from scratch. The router's memory after the first
+tenth of its first iteration was the same as with 34,050 such nets::
+
+    Completing 10% with 0 violations.
+    elapsed time = 00:03:14, memory = 14178.48 (MB).
+
+It was stopped by hand there, because the ECO's round 3 and a sign-off
+run beside it would have run out of memory. So the memory does not come
+from the number of FIXED nets; what in the router causes it was not
+found.
+
 Next
 ----
 
-Hold as ordinary FIXED nets only the nets whose wires lie within a wire
-pitch or two of the new wires, which is known only after a first route:
-route as now, then find those neighbours (expected a few thousand at
-most) and route the changed nets a second time against them. Its memory
-is to be judged on a scratch copy before it goes into the flow.
+Find where the router's memory goes with ordinary FIXED nets present
+(the same run with a handful of such nets, alone on the machine), or
+route each marker's net again in a small region of its own. Either is to
+be judged on a scratch copy before it goes into the flow.

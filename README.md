@@ -93,9 +93,8 @@ pytest, GNU make, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
     make place        # floorplan, power grid and placement
     make final        # scan, clock tree, routing, routed repair, final database and GDS
     make bumps        # the IR check's bump feed points, from the power grid
-    make eco          # the ECO revision's rounds, final database and GDS
-    make eco-round3   # ECO rounds 2 and 3, run by hand, not yet in `make eco`
-    make views        # hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC
+    make eco          # the ECO revision's three rounds, final database and GDS
+    make views        # hand-off views of both revisions: GDS, LEF, Liberty by corner, netlist, SPEF, SDC
     make signoff      # rebuilds to GDS, then signoff and the own checks
     make ci           # the test command
 
@@ -116,8 +115,11 @@ own check has a `-negative` make target that shows it failing on a bad
 input. No clock-pin slew script is needed, because the SDC does not limit
 clock-path slew. Beside the base's sign-off, `make signoff` builds the
 ECO revision and runs `signoff run signoff/mlsd_eco.toml` and the own
-checks on it, with the count of changed cells (scripts/eco_count.py) in
-place of the four-state run, which reads only the frozen RTL. A full
+checks on it, with the count of changed cells (scripts/eco_count.py) and
+the comparison of the eleven root clock gates with the base's
+(scripts/root_gates.py) in place of the four-state run, which reads only
+the frozen RTL. `make views` also prints each revision's port timing
+from its Liberty views and checks their arcs (scripts/view_figures.py). A full
 rebuild of the base takes about four hours on this machine, more than half
 of it in detailed routing, and the two sign-offs with their own checks take
 about 80 minutes side by side (signoff-07), and the routed repair about
@@ -135,8 +137,7 @@ longer at each end, which caused most of the corner-spacing errors of
 runs/signoff-04 and repair-03. The router still does not judge corner
 spacing against special wiring, which leaves the 10 markers of
 runs/repair-04. MLSD_REPAIR_BUFFERS=0 turns the buffering off. The ECO's
-rounds 2 and 3 use the same router and are run only by hand
-(`make eco-round2`, `make eco-round3`; runs/eco-04 to eco-06).
+rounds 2 and 3 route their changed nets with the same router.
 
 ## RTL freeze
 

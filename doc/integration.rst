@@ -248,11 +248,23 @@ item                     ``mlsd``                     ``mlsd_eco``
 clk period               980 ps                       941 ps
 port budgets             40% and 50% of 980 ps        40% and 50% of 941 ps
 clk setup uncertainty    29.4 ps                      29.4 ps, kept from the base
-SLVT share (at most 35%) 8.5% of the cells            10.8% after round 1 (eco-02)
+SLVT share (at most 35%) 8.5% of the cells            10.7% after round 3 (eco-09)
 cells changed            none                         at most 5% of the base's standard
-                                                      cells over all rounds (6,077);
-                                                      2,840 after round 1 (eco-02)
+                                                      cells over all rounds (6,083);
+                                                      2,933 after round 3 (eco-09)
+clock tree               as built                     root gates and their drive as the
+                                                      base's; 22 delay buffers on 18
+                                                      leaf nets of the event stage, and
+                                                      18 ``corr_steps`` flops clocked
+                                                      one tree level earlier (round 3)
 ======================== ============================ ==================================
+
+The ECO's rounds: round 1 swaps Vt; round 2 splits the long fan-out nets
+of the event stage's ``corr_steps`` flops into load groups and routes
+the long ones on M4 to M7; round 3 clocks the ``sum_correlation`` capture
+flops that still failed later, and their launch flops earlier, by a few
+tens of picoseconds (useful skew), with buffers on the scan inputs that
+lose hold by it. Its local skew is therefore larger than the base's.
 
 Every view of both revisions names the block ``mlsd``: the Liberty cell,
 the LEF macro, the GDS top cell and the netlist module. The chip reads the
@@ -310,18 +322,36 @@ The arcs count from the block's pins, so they contain its clock tree. A
 clock-to-output delay includes the insertion delay, and an input's hold
 requirement is positive. The clk pin carries the insertion delay as its
 minimum and maximum clock-tree-path arcs, against which the chip balances
-its tree. The views written from the route-02 database give (ps, over all
-ports of each group):
+its tree. ``make views`` prints these figures for each revision from its
+Liberty views (scripts/view_figures.py, which also fails if an input
+lacks its setup or hold arc or a clock-to-output delay does not fall from
+SS to TT to FF). The views of views-02 give (ps, over all ports of each
+group; base ``mlsd`` from repair-04, ECO ``mlsd_eco`` after round 3):
 
 ================================ ============== ============== ==============
-figure                           SS             TT             FF
+figure, ``mlsd``                 SS             TT             FF
 ================================ ============== ============== ==============
-clk insertion, min to max        214 to 386     169 to 302     143 to 257
-clk to ``out_*``, 4 fF load      411 to 498     308 to 363     251 to 289
-``in_*`` setup                   -147 to -76    -134 to -97    -127 to -106
-``in_*`` hold                    123 to 183     121 to 158     128 to 149
-pclk to APB outputs, 10 fF load  207 to 240     151 to 173     120 to 134
+clk insertion, min to max        215 to 381     170 to 293     144 to 250
+clk to ``out_*``, 4 fF load      444 to 530     332 to 387     269 to 308
+``in_*`` setup                   -185 to -129   -154 to -129   -142 to -126
+``in_*`` hold                    162 to 213     149 to 174     140 to 162
+pclk to APB outputs, 10 fF load  207 to 238     151 to 172     120 to 134
 ================================ ============== ============== ==============
+
+================================ ============== ============== ==============
+figure, ``mlsd_eco``             SS             TT             FF
+================================ ============== ============== ==============
+clk insertion, min to max        215 to 389     170 to 293     144 to 250
+clk to ``out_*``, 4 fF load      446 to 531     333 to 388     270 to 308
+``in_*`` setup                   -185 to -129   -154 to -129   -142 to -126
+``in_*`` hold                    162 to 213     149 to 174     140 to 162
+pclk to APB outputs, 10 fF load  207 to 238     151 to 172     120 to 134
+================================ ============== ============== ==============
+
+The ECO's latest clk insertion at SS is 8 ps later than the base's,
+because round 3 clocks some ``sum_correlation`` flops of the event stage
+later (useful skew). The chip balances its tree against the revision that
+it uses.
 
 The kit's extraction rules have a single RC corner, so the block has one
 extraction for all three corners. Sign-off, which extracts for itself, does

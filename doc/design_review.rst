@@ -156,8 +156,12 @@ Findings on the plan
      - low
      - The ECO keeps 29.4 ps, and never swaps a flop that drives an SRAM pin
        without a hold check at FF in the same round.
-     - Each ECO round's signoff run; round 1 in runs/eco-02 (no flop
-       that drives an SRAM input swapped, bank hold at FF 11.0 ps and up)
+     - Each ECO round's signoff run; round 1 in runs/eco-02 and eco-07
+       (no flop that drives an SRAM input swapped, bank hold at FF 11.0 ps
+       and up); rounds 2 and 3 in eco-08 and eco-09 (SRAM input hold at
+       FF 10.9 ps after each routed round; round 3 takes back any swap or
+       clock move that leaves a path under 12 ps of hold, SRAM inputs
+       included); the ECO revision's whole run in signoff-08
 
 Minor findings
 --------------
@@ -385,11 +389,13 @@ These findings changed the design or its flow.
        corner spacing against special wiring at all. With the wires held
        flush (repair-04) slew, setup and hold (+10.0 ps at FF) pass and so
        does the DRC deck, but the router's rule check still finds 10
-       markers on M2 beside nets routed again. Open, in signoff/pending;
-       the next step holds the nearby nets as ordinary nets with fixed
-       wiring.
-     - runs/repair-02, runs/signoff-04, repair-03, repair-04, signoff-07
-       (routing rows in signoff/pending)
+       markers on M2 beside nets routed again. Holding the nearby nets as
+       ordinary nets with fixed wiring, so that the router judges the
+       rules against them, ran out of memory in the router's first
+       iteration, with 34,050 such nets and with 5,081 (repair-05). Open,
+       in signoff/pending.
+     - runs/repair-02, runs/signoff-04, repair-03, repair-04, repair-05,
+       signoff-07, signoff-08 (routing rows in signoff/pending)
    * - D7
      - At 941 ps, Vt swaps alone clear 1,090 of 1,140 failing endpoints
        but leave the ``corr_steps`` trees of the event stage at -34.6 ps.
@@ -405,6 +411,17 @@ These findings changed the design or its flow.
        insertion to 411 ps against the 400 ps budget; its capped form
        (397 ps) estimates -5.7 ps. Clocking the launch flops of the last
        three paths one tree level earlier as well estimates +4.3 ps with
-       no endpoint failing. These rounds were run by hand on the repair-02
-       base and are not yet part of ``make signoff``.
-     - runs/eco-02, runs/eco-03, runs/eco-04, runs/eco-05, runs/eco-06
+       no endpoint failing. All three rounds are now ``make`` stages on
+       the repair-04 base: routed, round 2 reaches -30.1 ps and round 3
+       +2.7 ps with none failing, 2,933 cells changed (2.41%).
+     - runs/eco-02 to eco-06 (by hand), eco-07 to eco-09, signoff-08
+   * - D8
+     - The ECO's rounds 2 and 3 route their changed nets with the base's
+       held-net router, and its rule check then finds 77 markers beside
+       those nets, most on M4 and M5 (end-of-line keep-out and spacing,
+       corner and metal spacing), where round 2 routes its long nets.
+     - medium
+     - Open, in signoff/pending: the same cause as D6 (the router does not
+       judge these rules against held special wiring); the fix of D6 is
+       to be applied to the rounds too.
+     - runs/eco-09 (routing check before the sign-off), signoff-08

@@ -270,11 +270,14 @@ Every view of both revisions names the block ``mlsd``: the Liberty cell,
 the LEF macro, the GDS top cell and the netlist module. The chip reads the
 views of one revision only, and the file and library names tell them apart.
 
-Neither revision is signed off yet. The base meets timing but misses the
-slew limit on one net and the local-skew target (signoff-03 and
-signoff-05, on the same database), and the ECO revision misses setup at
-941 ps by 34.6 ps after its first round (eco-02, signoff-05). The README
-lists the open items.
+Neither revision is signed off yet (signoff-08). The base meets timing,
+slew, IR drop and the DRC deck, and is open on 10 router-rule markers on
+M2 and on the local-skew target (40.0 ps against under 30 ps). The ECO
+revision meets timing at 941 ps (setup +2.7 ps at SS, hold +9.2 ps at
+FF), but the kit's DRC deck finds 10 M4 spacing errors beside nets that
+its rounds 2 and 3 routed again, so its layout is not clean; its local
+skew is 52.7 ps, from the useful skew of round 3. The README lists the
+open items.
 
 Views
 -----

@@ -48,4 +48,9 @@ repair-04  routed repair     +4.7 ps    0.0 ps     10.0   0         10    126,64
 signoff-06 sign-off          +4.7 ps    0.0 ps     10.0   0         10    126,640   FAIL: stale rows, routing
 signoff-07 sign-off          +4.7 ps    0.0 ps     10.0   0         10    126,640   FAIL: check killed; ECO OPEN
 repair-05  routed repair     --         --         --     --        --    --        FIXED neighbours: memory
+eco-07     ECO round 1       -34.5 ps   -625.4 ps  10.0   0         10    126,640   2,629 changed (2.16%)
+eco-08     ECO round 2       -30.1 ps   -360.5 ps  8.9 ps 0         --    126,648   +172 changed, 2,801 in all
+eco-09     ECO round 3       +2.7 ps    0.0 ps     9.2 ps 0         87    126,706   +132 changed, 2,933 in all
+views-02   hand-off views    --         --         --     --        --    --        both revisions' views again
+signoff-08 sign-off          +4.7 ps    0.0 ps     10.0   0         10    126,640   base OPEN; ECO FAIL: M4 DRC
 ========== ================= ========== ========== ====== ========= ===== ========= ============================

@@ -28,17 +28,17 @@ mlsd_eco,bench_sustained_end_ns,1332.46
 mlsd_eco,bench_sustained_start_ns,428.139
 mlsd_eco,bench_symbols_per_cycle,8
 mlsd_eco,bench_tail_cycles,201
-mlsd_eco,cell_area_um2,16452.9
+mlsd_eco,cell_area_um2,16462.3
 mlsd_eco,core_area_um2,36186.4
 mlsd_eco,die_area_um2,37896.3
-mlsd_eco,eco_changed_cells,2629
+mlsd_eco,eco_changed_cells,2733
 mlsd_eco,excepted_endpoints,620
 mlsd_eco,exceptions,16
-mlsd_eco,hold_slack_ns,0.009981
+mlsd_eco,hold_slack_ns,0.00924
 mlsd_eco,max_delays_ns,0.98
 mlsd_eco,period_ns,0.941
-mlsd_eco,power_mw,177.511
-mlsd_eco,setup_slack_ns,-0.034497
+mlsd_eco,power_mw,177.568
+mlsd_eco,setup_slack_ns,0.002669
 mlsd_eco,synth_cells,121667
 mlsd_eco,timed_endpoints,53961
-mlsd_eco,wire_length_um,705022
+mlsd_eco,wire_length_um,705451

@@ -11,55 +11,51 @@ and a 6-bank decision ring.
 
 ![Routed layout after the routed repair, M2 to M7 and the power grid](runs/repair-04.png)
 
-Neither revision is signed off. The base revision (`mlsd`, 980 ps) is
-route-03 with the routed repair of repair-04. `make signoff`, run as one
-command in a clean clone of commit 19c5842 with the built database, gave
-SIGNOFF FAIL (runs/signoff-07) only because the kernel killed one tile of
-the routing check for memory while a probe ran beside it. Setup, hold
-(+10.0 ps at FF), slew, the DRC deck and LVS pass. The same database's
-routing check in signoff-06 found 7 corner-spacing and 3 end-of-line
-keep-out markers on M2 beside nets that the repair routed again with
-every other net held as special wiring (the router does not judge corner
-spacing against special wiring), and so did the routing check run again
-alone on this commit. These stand in signoff/pending, so the base reads
-OPEN on them. The own local-skew target is missed at 40.0 ps. The ECO revision
-(`mlsd_eco`, 941 ps) gives SIGNOFF OPEN in the same run after its first
-round, Vt swaps only, which leaves -34.5 ps at SS on 53 endpoints, and it
-carries the base's routing markers. Rounds 2 and 3, run by hand on an
-earlier base, reached -30.9 ps (runs/eco-04) and -0.1 ps (runs/eco-05,
-over the insertion budget), and round 3 with earlier launch flops
-estimates +4.3 ps (runs/eco-06); they are in eco/ but not yet in `make
-signoff`. Each miss stands in signoff/pending with its figure, cause and
-attempts. The RTL is frozen (see below).
+Neither revision is signed off. `make signoff`, run as one command in a
+clean clone of commit 8f0a9ec with the built databases (runs/signoff-08),
+gave SIGNOFF OPEN for the base revision (`mlsd`, 980 ps): everything
+passes but the 10 router-rule markers on M2 that stand in
+signoff/pending after four attempts (the DRC deck passes), and the own
+local-skew target is missed at 40.0 ps after three. The ECO revision
+(`mlsd_eco`, 941 ps), now made by `make` in three rounds, meets timing
+(setup +2.7 ps at SS, hold +9.2 ps at FF) with 2,933 cells changed
+(2.41%), but gave SIGNOFF FAIL: the DRC deck finds 10 M4 spacing errors
+(M4.S.2) beside nets that rounds 2 and 3 routed again, the same cause as
+the 77 router-rule markers of those rounds, which stand in
+signoff/pending. The base's database is repair-04's; the RTL is frozen
+(see below).
 
 ## Targets and measured results
 
-Base figures are from repair-04 and signoff-07 (routed repair at commit
-a478cb9 on route-03, sign-off at commit 19c5842), with the routing check
-from signoff-06 on the same database; ECO figures are from signoff-07 with
-round 1. Another run is named where it applies.
+All figures are from runs/signoff-08 (`make signoff` in a clean clone of
+commit 8f0a9ec): the base's database is repair-04's (routed repair at
+commit a478cb9 on route-03), the ECO's is round 3's (eco-09, made by
+`make` at commit 39775b4). Another run is named where it applies.
 
 | target | limit | base `mlsd` (980 ps) | ECO `mlsd_eco` (941 ps) |
 |---|---|---|---|
-| clk setup at SS | no negative slack | +4.7 ps | -34.5 ps, 53 endpoints (missed) |
-| hold at FF | no negative slack | +10.0 ps | +10.0 ps |
+| verdict of `signoff run` | SIGNOFF PASS | OPEN (routing markers, pending) | FAIL (DRC deck: 10 M4 spacing errors) |
+| clk setup at SS | no negative slack | +4.7 ps | +2.7 ps |
+| hold at FF | no negative slack | +10.0 ps | +9.2 ps |
 | pclk, 5 ns | met | met | met |
-| scan shift, 100 MHz | met | met; 16 chains, 12,870 flops shift right | met; 16 chains shift right |
+| scan shift, 100 MHz | met | met; 16 chains, 12,870 flops shift right | met; 16 chains, 12,870 flops |
 | sustained throughput | 8 symbols a cycle | 8.0 | 8.0 |
 | latency, input to output | stated in doc/interface.rst | 222 cycles (218 plus slot wait) | 219 cycles |
 | size | about 50,000 cells | 113,944 cells at four events (synthesis) | same netlist |
 | die | 37,300 to 38,500 um2 | 37,896 um2, fixed | same outline |
-| cells changed by the ECO | at most 5% (6,083), no flop added | -- | 2,629 (2.16%), 0 flops |
-| SLVT share | at most 35% | 8.5% | 10.6% |
-| region utilization | at most 70% each | 53.7, 57.5, 54.0% | same placement |
-| layers | M1 to M7 signals, M8 and M9 power | M2 to M7; DRC deck passes, 10 router-rule markers on M2 (missed) | same wires |
-| clock insertion at SS | at most 400 ps | 382.5 ps | same tree |
-| local skew at SS | under 30 ps | 40.0 ps (missed) | same tree |
-| slew | 0.32 ns | met, worst 0.309 ns at SS | met |
-| idle power | at most 15% of full load | 12.7% (9.02 of 71.28 mW, cells at TT) | 12.7% (9.06 of 71.45 mW) |
+| cells changed by the ECO | at most 5% (6,083), no flop added | -- | 2,933 (2.41%), 0 flops (scripts/eco_count.py) |
+| root clock gates | frozen | -- | unchanged (scripts/root_gates.py) |
+| SLVT share | at most 35% | 8.5% | 10.7% |
+| region utilization | at most 70% each | 53.7, 57.5, 54.0% | 53.7, 57.5, 54.1% |
+| layers | M1 to M7 signals, M8 and M9 power | M2 to M7; DRC deck passes, 10 router-rule markers on M2 (missed) | M2 to M7; 10 M4 spacing errors in the DRC deck and 87 router-rule markers (missed) |
+| clock insertion at SS | at most 400 ps | 382.5 ps | 395.7 ps |
+| local skew at SS | under 30 ps | 40.0 ps (missed) | 52.7 ps (missed; round 3's useful skew) |
+| slew | 0.32 ns | met, worst 0.309 ns at SS | met, worst 0.309 ns at SS |
+| idle power | at most 15% of full load | 12.7% (9.02 of 71.28 mW, cells at TT) | 12.7% (9.06 of 71.51 mW) |
 | static IR drop | 3% per rail | 1.62% VDD, 1.37% VSS | 1.68% VDD, 1.41% VSS |
-| power on the workload, TT | stated | 171.4 mW (banks 100.0 mW) | 177.5 mW |
+| power on the workload, TT | stated | 171.4 mW (banks 100.0 mW) | 177.6 mW (banks 103.1 mW) |
 | RTL against the netlist | rtl check passes | passes | passes |
+| views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC | built (views-02) | built (views-02) |
 
 The measured size is 2.3 times the plan's estimate. The specification
 ("Sizes, floorplan and clocking") gives the count by unit and the reason,
@@ -121,9 +117,10 @@ the comparison of the eleven root clock gates with the base's
 the frozen RTL. `make views` also prints each revision's port timing
 from its Liberty views and checks their arcs (scripts/view_figures.py). A full
 rebuild of the base takes about four hours on this machine, more than half
-of it in detailed routing, and the two sign-offs with their own checks take
-about 80 minutes side by side (signoff-07), and the routed repair about
-70 minutes (repair-04).
+of it in detailed routing; the routed repair takes about 70 minutes
+(repair-04), the three ECO rounds about two and a half hours with their
+routes (eco-07 to eco-09), and the two sign-offs with their own checks
+two hours side by side (signoff-08).
 
 The routed repair stage (flow/repair.tcl) buffers slew, capacitance and
 hold misses on the extracted parasitics and repairs setup by Vt swaps,
@@ -151,46 +148,38 @@ starts at the first reset. It changes no netlist.
 
 The rows of signoff/pending, and what else is open, in short:
 
-- Routing rule check: 7 corner-spacing and 3 end-of-line keep-out
+- Base routing rule check: 7 corner-spacing and 3 end-of-line keep-out
   markers on M2, each beside a net that the routed repair buffered or
-  released and routed again (repair-04). The DRC deck passes. Three
-  attempts: the first buffered repair (136 markers, signoff-04), a check
-  pass that routed the neighbours again as ordinary nets (1,591,
-  repair-03), and the held wires written flush (10). A probe with
-  `drt::check_drc` showed that the router sees the first marker when the
-  neighbour is an ordinary net, with ROUTED or FIXED wiring, and not when
-  it is special wiring, so the next attempt holds the nets near the
-  changed ones as ordinary nets with FIXED wiring. The slew that the
-  buffering is for passes at every corner now (it was 11 pins at SS and 25
-  at FF, up to 0.338 ns, on one net of engine 2).
+  released and routed again (repair-04, signoff-08). The DRC deck passes.
+  Four attempts: the first buffered repair (136 markers, signoff-04), a
+  check pass that routed the neighbours again as ordinary nets (1,591,
+  repair-03), the held wires written flush (10), and the nearby nets held
+  as ordinary nets with FIXED wiring so that the router judges the rules
+  against them, which ran out of memory in the router's first iteration
+  with 34,050 and with 5,081 such nets (repair-05). The router does not
+  judge these rules against special wiring, and where its memory goes
+  with FIXED nets present was not found.
+- ECO layout: rounds 2 and 3 route their changed nets with the same
+  router, and leave 77 more router-rule markers, most on M4 and M5, and
+  10 M4 spacing errors that the DRC deck finds (M4.S.2), so the ECO
+  revision reads FAIL in signoff-08. The rows for them were added after
+  that run. The fix of the base's router is to be applied to the rounds.
 - Local skew is 40.0 ps routed against under 30 ps, after three attempts:
   the stock tree (46.6 ps), root gates fixed at the die centre (73.6 ps) and
   delay buffers that balance the gated branches (40.0 ps). The worst pairs
-  run between the decision buffer and the engines' record registers.
-- ECO at 941 ps: round 1 (Vt swaps) leaves -34.5 ps on the event stage's
-  `corr_steps` trees, whose fan-out nets run 40 to 60 um on M2 and M3.
-  Round 2 splits those nets and routes the long ones on M4 to M7 (eco-04:
-  -30.9 ps, 31 endpoints). Round 3 clocks the failing `sum_correlation`
-  flops later by buffers on their leaf clock nets, capped at 397 ps of
-  insertion (eco-05: -0.1 ps routed without the cap, -5.7 ps estimated with
-  it), and now also clocks the limiting launch flops one tree level earlier
-  (eco-06: +4.3 ps estimated, none failing, local skew 52.5 ps). They were
-  run by hand on the repair-02 base and are not in `make signoff`. Before
-  they join it, scripts/eco_count.py must count flops whose clock pin moved
-  to another net (18 in eco-06), and signoff/mlsd_eco.toml must drop
-  `clock_tree` from its frozen keys, with scripts/root_gates.py (`make
-  eco-root-gates`) holding the eleven root clock gates to the base. Their
-  routes use the same router as the repair and need the same fix.
-- `make signoff` was run from a clean clone with the built database, not
+  run between the decision buffer and the engines' record registers. The
+  ECO reads 52.7 ps, from the useful skew of its round 3.
+- `make signoff` was run from a clean clone with the built databases, not
   from an empty build folder; a full rebuild and both sign-offs take more
   than a working session on this machine.
+- Views (views-02) were built with the commands of `make views` run one by
+  one, not by `make views` as one command, while `make eco-final` used the
+  same build folder; they were not read back into a chip-level flow.
+- Release 1.0 has not been made, and `signoff run --release` has not been
+  run on either configuration: rows remain in signoff/pending and the
+  ECO's verdict is FAIL.
 - Size is 113,944 cells against the requirement's about 50,000 (R12); the
   customer's view is needed.
-- Views: views-01 were built from the route-03 databases. The base's
-  final database is now repair-04's and the ECO's round 1 is new, and the
-  views were not built again (`make views eco-views`).
-- Release 1.0 has not been made, and `signoff run --release` has not been
-  run on either configuration.
 
 Four mutants survive the last draw (29 of 30 and 17 of 20 caught, against
 bars of 26 and 14). None can be seen at the ports, as far as the runs and

@@ -6,8 +6,10 @@ base's final database of repair-04 and the ECO's final database after
 round 3 (eco-09). The commands are those of ``make views`` at commit
 91038e5 (base) and 8f0a9ec (ECO), printed by ``make -n`` and run line by
 line, because ``make eco-final`` was running in the same build folder at
-the time (the base's) or had just finished (the ECO's); ``make views``
-itself was not run as one command. Each Liberty corner was written in an
+the time (the base's) or had just finished (the ECO's). After
+signoff-08, ``make views`` was run as one command in the signoff-08
+clone (commit 8f0a9ec, 04:00 to 04:10 UTC) and wrote both sets again,
+with the same figures below and exit status 0. Each Liberty corner was written in an
 OpenROAD session of its own, from the func constraints without their
 ``set_driving_cell``. Every view file was written and is not empty::
 

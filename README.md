@@ -22,8 +22,9 @@ local-skew target is missed at 40.0 ps after three. The ECO revision
 (2.41%), but gave SIGNOFF FAIL: the DRC deck finds 10 M4 spacing errors
 (M4.S.2) beside nets that rounds 2 and 3 routed again, the same cause as
 the 77 router-rule markers of those rounds, which stand in
-signoff/pending. The base's database is repair-04's; the RTL is frozen
-(see below).
+signoff/pending; a row for the DRC errors was added after the run, which
+a new run must confirm. The base's database is repair-04's; the RTL is
+frozen (see below).
 
 ## Targets and measured results
 
@@ -172,9 +173,9 @@ The rows of signoff/pending, and what else is open, in short:
 - `make signoff` was run from a clean clone with the built databases, not
   from an empty build folder; a full rebuild and both sign-offs take more
   than a working session on this machine.
-- Views (views-02) were built with the commands of `make views` run one by
-  one, not by `make views` as one command, while `make eco-final` used the
-  same build folder; they were not read back into a chip-level flow.
+- Views (views-02, `make views` in the signoff-08 clone) were not read
+  back into a chip-level flow, and the ECO's are of a layout that fails
+  the DRC deck.
 - Release 1.0 has not been made, and `signoff run --release` has not been
   run on either configuration: rows remain in signoff/pending and the
   ECO's verdict is FAIL.

@@ -270,7 +270,8 @@ Every view of both revisions names the block ``mlsd``: the Liberty cell,
 the LEF macro, the GDS top cell and the netlist module. The chip reads the
 views of one revision only, and the file and library names tell them apart.
 
-Neither revision is signed off yet (signoff-08). The base meets timing,
+Neither revision is signed off (release 1.0, signoff-09: SIGNOFF OPEN for
+both; doc/release-1.0.rst). The base meets timing,
 slew, IR drop and the DRC deck, and is open on 10 router-rule markers on
 M2 and on the local-skew target (40.0 ps against under 30 ps). The ECO
 revision meets timing at 941 ps (setup +2.7 ps at SS, hold +9.2 ps at

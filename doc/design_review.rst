@@ -161,7 +161,8 @@ Findings on the plan
        and up); rounds 2 and 3 in eco-08 and eco-09 (SRAM input hold at
        FF 10.9 ps after each routed round; round 3 takes back any swap or
        clock move that leaves a path under 12 ps of hold, SRAM inputs
-       included); the ECO revision's whole run in signoff-08
+       included); the ECO revision's whole run in signoff-08 and
+       signoff-09
 
 Minor findings
 --------------
@@ -392,10 +393,15 @@ These findings changed the design or its flow.
        markers on M2 beside nets routed again. Holding the nearby nets as
        ordinary nets with fixed wiring, so that the router judges the
        rules against them, ran out of memory in the router's first
-       iteration, with 34,050 such nets and with 5,081 (repair-05). Open,
-       in signoff/pending.
+       iteration, with 34,050 such nets and with 5,081 (repair-05). A
+       probe that routed each marker's net again in a strip of the die,
+       with the strip's nets held as FIXED ordinary nets, kept the
+       router's memory to 2.4 to 12 GB and cleared 7 of the 8 pairs (the
+       eighth when both its nets were routed), but left 2 new places
+       against FIXED neighbours (repair-06). Open, in signoff/pending.
      - runs/repair-02, runs/signoff-04, repair-03, repair-04, repair-05,
-       signoff-07, signoff-08 (routing rows in signoff/pending)
+       repair-06, signoff-07 to signoff-09 (routing rows in
+       signoff/pending)
    * - D7
      - At 941 ps, Vt swaps alone clear 1,090 of 1,140 failing endpoints
        but leave the ``corr_steps`` trees of the event stage at -34.6 ps.
@@ -423,5 +429,9 @@ These findings changed the design or its flow.
      - medium
      - Open, in signoff/pending: the same cause as D6 (the router does not
        judge these rules against held special wiring); the fix of D6 is
-       to be applied to the rounds too.
-     - runs/eco-09 (routing check before the sign-off), signoff-08
+       to be applied to the rounds too. The DRC deck finds 10 M4.S.2
+       errors beside the same nets (signoff-08, signoff-09); in the
+       repair-06 probe one of the nets routed again in a strip cleared
+       its 5 markers and one of those errors' places.
+     - runs/eco-09 (routing check before the sign-off), signoff-08,
+       signoff-09, repair-06

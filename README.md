@@ -11,31 +11,32 @@ and a 6-bank decision ring.
 
 ![Routed layout after the routed repair, M2 to M7 and the power grid](runs/repair-04.png)
 
-Neither revision is signed off. `make signoff`, run as one command in a
-clean clone of commit 8f0a9ec with the built databases (runs/signoff-08),
-gave SIGNOFF OPEN for the base revision (`mlsd`, 980 ps): everything
-passes but the 10 router-rule markers on M2 that stand in
-signoff/pending after four attempts (the DRC deck passes), and the own
-local-skew target is missed at 40.0 ps after three. The ECO revision
-(`mlsd_eco`, 941 ps), now made by `make` in three rounds, meets timing
-(setup +2.7 ps at SS, hold +9.2 ps at FF) with 2,933 cells changed
-(2.41%), but gave SIGNOFF FAIL: the DRC deck finds 10 M4 spacing errors
-(M4.S.2) beside nets that rounds 2 and 3 routed again, the same cause as
-the 77 router-rule markers of those rounds, which stand in
-signoff/pending; a row for the DRC errors was added after the run, which
-a new run must confirm. The base's database is repair-04's; the RTL is
-frozen (see below).
+Neither revision is signed off. Release 1.0 is commit 5f2120f
+(doc/release-1.0.rst): `make signoff`, run as one command in a clean
+clone of it with the built databases (runs/signoff-09), gave SIGNOFF OPEN
+for both revisions. The base (`mlsd`, 980 ps) passes everything but the
+10 router-rule markers on M2 that stand in signoff/pending (the DRC deck
+passes), and the own local-skew target is missed at 40.0 ps. The ECO
+revision (`mlsd_eco`, 941 ps), made by `make` in three rounds on the
+base's database, meets timing (setup +2.7 ps at SS, hold +9.2 ps at FF)
+with 2,933 cells changed (2.41%), and is open on 87 router-rule markers
+and on 10 M4 spacing errors of the DRC deck (M4.S.2), all beside nets
+that the rounds routed again; its local skew is 52.7 ps. `signoff run
+--release` fails on both, on these open items (runs/release-1.0). The
+base's database is repair-04's; the RTL is frozen (see below).
 
 ## Targets and measured results
 
-All figures are from runs/signoff-08 (`make signoff` in a clean clone of
-commit 8f0a9ec): the base's database is repair-04's (routed repair at
-commit a478cb9 on route-03), the ECO's is round 3's (eco-09, made by
-`make` at commit 39775b4). Another run is named where it applies.
+All figures are from runs/signoff-09 (`make signoff` in a clean clone of
+commit 5f2120f, release 1.0), which equal those of signoff-08: the
+base's database is repair-04's (routed repair at commit a478cb9 on
+route-03), the ECO's is round 3's (eco-09, made by `make` at commit
+39775b4). Another run is named where it applies.
 
 | target | limit | base `mlsd` (980 ps) | ECO `mlsd_eco` (941 ps) |
 |---|---|---|---|
-| verdict of `signoff run` | SIGNOFF PASS | OPEN (routing markers, pending) | FAIL (DRC deck: 10 M4 spacing errors) |
+| verdict of `signoff run` | SIGNOFF PASS | OPEN (routing markers, pending) | OPEN (routing markers and 10 M4 spacing errors of the DRC deck, pending) |
+| verdict of `signoff run --release` | SIGNOFF PASS | FAIL (open items, release-1.0) | FAIL (open items, release-1.0) |
 | clk setup at SS | no negative slack | +4.7 ps | +2.7 ps |
 | hold at FF | no negative slack | +10.0 ps | +9.2 ps |
 | pclk, 5 ns | met | met | met |
@@ -121,7 +122,7 @@ rebuild of the base takes about four hours on this machine, more than half
 of it in detailed routing; the routed repair takes about 70 minutes
 (repair-04), the three ECO rounds about two and a half hours with their
 routes (eco-07 to eco-09), and the two sign-offs with their own checks
-two hours side by side (signoff-08).
+one and a half to two hours side by side (signoff-08, signoff-09).
 
 The routed repair stage (flow/repair.tcl) buffers slew, capacitance and
 hold misses on the extracted parasitics and repairs setup by Vt swaps,
@@ -151,20 +152,29 @@ The rows of signoff/pending, and what else is open, in short:
 
 - Base routing rule check: 7 corner-spacing and 3 end-of-line keep-out
   markers on M2, each beside a net that the routed repair buffered or
-  released and routed again (repair-04, signoff-08). The DRC deck passes.
-  Four attempts: the first buffered repair (136 markers, signoff-04), a
+  released and routed again (repair-04, signoff-09). The DRC deck passes.
+  Five attempts: the first buffered repair (136 markers, signoff-04), a
   check pass that routed the neighbours again as ordinary nets (1,591,
-  repair-03), the held wires written flush (10), and the nearby nets held
-  as ordinary nets with FIXED wiring so that the router judges the rules
-  against them, which ran out of memory in the router's first iteration
-  with 34,050 and with 5,081 such nets (repair-05). The router does not
-  judge these rules against special wiring, and where its memory goes
-  with FIXED nets present was not found.
+  repair-03), the held wires written flush (10), the nearby nets held as
+  ordinary nets with FIXED wiring, which ran out of memory in the
+  router's first iteration (repair-05), and, as a probe on copies of the
+  databases, each marker's net routed again in a strip of the die with
+  the strip's nets held as FIXED ordinary nets (repair-06): the router's
+  memory follows the area it covers, and in strips of 5 to 36 um it
+  needed 2.4 to 12 GB; 7 of the 8 marker pairs cleared, the eighth when
+  both its nets were routed, and 2 new places appeared against FIXED
+  neighbours, while the router reported none: it does not judge these
+  rules against special wiring, and seemingly not against FIXED wiring
+  either. The probe's scripts are flow/strip_route.py and
+  flow/strip_route.tcl; they are not yet a make stage.
 - ECO layout: rounds 2 and 3 route their changed nets with the same
   router, and leave 77 more router-rule markers, most on M4 and M5, and
-  10 M4 spacing errors that the DRC deck finds (M4.S.2), so the ECO
-  revision reads FAIL in signoff-08. The rows for them were added after
-  that run. The fix of the base's router is to be applied to the rounds.
+  10 M4 spacing errors that the DRC deck finds (M4.S.2); signoff-09 reads
+  OPEN under their pending rows. In repair-06, one of the nets
+  (`u_event._27146_`) routed again in a strip cleared its 5 markers,
+  among them the place of one M4.S.2 error. The fix is to be a stage
+  after the routed repair and after the rounds; the rounds then run
+  again on the new base (about 2.5 hours) before `make signoff`.
 - Local skew is 40.0 ps routed against under 30 ps, after three attempts:
   the stock tree (46.6 ps), root gates fixed at the die centre (73.6 ps) and
   delay buffers that balance the gated branches (40.0 ps). The worst pairs
@@ -173,12 +183,12 @@ The rows of signoff/pending, and what else is open, in short:
 - `make signoff` was run from a clean clone with the built databases, not
   from an empty build folder; a full rebuild and both sign-offs take more
   than a working session on this machine.
-- Views (views-02, `make views` in the signoff-08 clone) were not read
-  back into a chip-level flow, and the ECO's are of a layout that fails
-  the DRC deck.
-- Release 1.0 has not been made, and `signoff run --release` has not been
-  run on either configuration: rows remain in signoff/pending and the
-  ECO's verdict is FAIL.
+- Views (views-02, `make views` in the signoff-08 clone, of the same
+  databases as release 1.0) were not read back into a chip-level flow,
+  and the ECO's are of a layout with open DRC errors.
+- Release 1.0 (doc/release-1.0.rst) is made with its misses listed:
+  `signoff run --release` gives SIGNOFF FAIL on both revisions, on the
+  open items above (runs/release-1.0).
 - Size is 113,944 cells against the requirement's about 50,000 (R12); the
   customer's view is needed.
 

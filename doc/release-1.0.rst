@@ -4,9 +4,10 @@ Release 1.0
 Release 1.0 of the MLSD block is commit 5f2120f: its RTL, constraints,
 flow scripts and sign-off configurations built both revisions below, and
 ``make signoff`` ran from a clean clone of it (runs/signoff-09). The
-commits after it add only this note, the run records, the README and the
-reasons in signoff/pending; none of them changes an input of the build or
-of the sign-off.
+commits after it add this note, the run records, the README, the reasons
+(not the rows) in signoff/pending, and the scripts of a router probe
+(flow/strip_route.py and .tcl, runs/repair-06) that no make target runs;
+none of them changes an input of the build or a verdict of the sign-off.
 
 Neither revision is signed off. Both give SIGNOFF OPEN: everything that
 fails stands in signoff/pending with its figure, cause and attempts. The

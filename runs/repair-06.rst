@@ -104,7 +104,17 @@ Not done
   own rule check (``drt::check_drc``) in boxes around the routed nets,
   before and after, not by ``signoff``.
 - Timing was not checked again; the routed nets' wire lengths changed.
-- The ECO's other 76 markers and 9 M4.S.2 errors were not tried.
+- The ECO's other markers were tried once more, all at once, and the
+  run was stopped: its 40 nets (the routed net of each of the 27 pairs
+  that are not the base's, and the partner too where it is shorter
+  than 15 um) made one strip of 80 um (71.2 to 151.7 um, widened for the
+  SRAMs), half the die, with 71,128 held nets. The first iteration took
+  20 minutes on eight threads, peaked at 25.5 GB and left 535
+  violations (most of them shorts and end-of-line keep-out on M2 to M4
+  among the 40 nets and their neighbours); the second stood at 410
+  halfway, and the run was stopped there (this session had to end).
+  The ECO's nets need strips of their own, as the base's had; their
+  tall round-2 nets give 16 overlapping strips of 5 to 35 um.
 - It is not a make stage yet. The next step is a stage that runs after
   the routed repair and after each ECO round that routes: find the
   markers beside the routed nets, route both nets of each pair where the

@@ -112,7 +112,7 @@ Not done
   20 minutes on eight threads, peaked at 25.5 GB and left 535
   violations (most of them shorts and end-of-line keep-out on M2 to M4
   among the 40 nets and their neighbours); the second stood at 410
-  halfway, and the run was stopped there (this session had to end).
+  halfway, and the run was stopped there for time.
   The ECO's nets need strips of their own, as the base's had; their
   tall round-2 nets give 16 overlapping strips of 5 to 35 um.
 - It is not a make stage yet. The next step is a stage that runs after

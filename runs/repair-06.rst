@@ -14,8 +14,8 @@ FIXED wiring, and the router's first iteration ran out of memory. The
 router's source (``FlexDR::main`` and ``FlexDR::optimizationFlow`` in
 OpenROAD's drt) shows why the count of such nets did not matter: as soon
 as one net is FIXED or already has wires, the first iterations run in
-the incremental rip-up mode, and every iteration walks the whole die in
-workers of 7 by 7 global-routing cells, a quarter of them at a time,
+the incremental rip-up mode, and each of those iterations walks the
+whole die in workers of 7 by 7 global-routing cells, a quarter of them at a time,
 each worker keeping part of its data until its batch ends. So the
 memory follows the area that the router covers more than the number of
 nets it holds. Two scratch runs pointed that way: with the neighbours of
@@ -60,13 +60,13 @@ threads each (two for the 33.8 um strip), several side by side:
 ================================ ============ ========== ======== ======= ==========
 nets routed                      strip        neighbours time     peak    violations
 ================================ ============ ========== ======== ======= ==========
-``net10368``                     12.4 um      14,495     23 min   4.6 GB  0
+``net10368``                     12.4 um      14,495     20 min   4.6 GB  0
 3 nets of the base               12.9 um      14,789     13 min   4.7 GB  0
 ``net10796``, ``net17651``       16.8 um      18,600     20 min   6.3 GB  0
 ``net17652``                     17.2 um      19,507     31 min   6.6 GB  0
 ``gen_engine[9]...._00394_``     33.8 um      21,613     37 min   8.0 GB  0
 ``u_reliability._0333[57]_``     5.1 um       7,331      3 min    2.4 GB  0
-``u_event._27146_`` (ECO)        36.1 um      35,858     32 min   11.9 GB 0
+``u_event._27146_`` (ECO)        36.1 um      35,858     26 min   11.9 GB 0
 ================================ ============ ========== ======== ======= ==========
 
 (The 33.8 um strip was widened from 7 um to hold the seven SRAMs that

@@ -79,6 +79,15 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set place_density 0.60
 
+# Electrical limits of repair_design before routing (runs/estimate-01,
+# route-03 against its global route): among nets whose estimated slew was
+# at least 150 ps, the routed slew exceeded the estimate by at most 16.5% up
+# to 31 loads, by up to 24% at 32 to 47, 37% at 48 to 63 and 52% at 64 or
+# more. Nets are therefore split above 31 loads, and slew and capacitance are
+# repaired with a 20% margin after the tree and at global route.
+set max_fanout 31
+set electrical_margin 20
+
 # Views for an OpenROAD session; a database brings its own LEF.
 proc read_lefs {} {
   global tech_lef cell_lefs macro_lef

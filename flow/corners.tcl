@@ -1,8 +1,10 @@
 # Slow and fast corners for the stages from the clock tree on
 
 # The hold margin covers the difference between estimated and extracted
-# parasitics at the fast corner.
-set hold_margin 10
+# parasitics: of the endpoints within 25 ps of the hold limit on the
+# global-route estimate, none lost more than 12.8 ps once routed and
+# extracted (runs/estimate-01).
+set hold_margin 15
 
 proc read_corners {} {
   global macro_lib platform_dir
@@ -30,8 +32,27 @@ proc set_wire_models {} {
 # scan_en itself is static in both modes that are signed off, so its own
 # paths to 13,000 SE pins are not timed here; repair_design still buffers
 # it for slew and capacitance.
+#
+# Shift mode has no hold path of its own: it differs from these constraints
+# only in constants (scan_en, test_mode, rst_n and presetn held at 1) and in
+# a longer period, and its scan ports have the same minimum delays. So hold
+# repaired here holds in both modes.
 proc read_flow_constraints {} {
+  global max_fanout
   read_constraints constraints/mlsd_func.sdc
   unset_case_analysis [get_ports scan_en]
   set_false_path -from [get_ports scan_en]
+  set_max_fanout $max_fanout [current_design]
+}
+
+# Timing of a database whose clock tree is built: both corners, the wire
+# models, the flow's constraints and propagated clocks
+proc read_tree_timing {} {
+  global dont_use
+  read_corners
+  set_wire_models
+  set_dont_use $dont_use
+  set ::clock_tree_built 1
+  read_flow_constraints
+  set_propagated_clock [all_clocks]
 }

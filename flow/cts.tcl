@@ -217,7 +217,7 @@ set tree_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set tree_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
 # Margin for routed parasitics, as at global route
-repair_design -slew_margin 15 -cap_margin 15
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 
 repair_timing -setup -repair_tns 100 -max_passes 10
 set after_setup [llength [$block getInsts]]

@@ -55,6 +55,7 @@ global_connect
 puts "scan flops: $swapped swapped"
 
 read_constraints constraints/mlsd_func.sdc
+set_max_fanout $max_fanout [current_design]
 
 # Global placement
 # Timing-driven placement rebuffers every net at each of its iterations and

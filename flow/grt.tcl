@@ -6,12 +6,7 @@ set_thread_count $threads
 set start_time [clock seconds]
 
 read_db $build_dir/cts.odb
-read_corners
-set_wire_models
-set_dont_use $dont_use
-set ::clock_tree_built 1
-read_flow_constraints
-set_propagated_clock [all_clocks]
+read_tree_timing
 
 set block [ord::get_db_block]
 
@@ -20,6 +15,8 @@ set grt_adjustment 0.25
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $grt_adjustment
 
+# The router writes a congestion report only where overflow is left.
+file delete -force $build_dir/grt_congestion.rpt $build_dir/grt_congestion_repair.rpt
 global_route -congestion_iterations 30 -congestion_report_file $build_dir/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 set routed_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -29,11 +26,14 @@ set routed_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 # Only the nets that the repairs touch are routed again.
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
-# Routed slews came out up to 9% above the global-route estimate on
-# high-fanout nets (runs/route-02: 349 ps against 320), so slew and
-# capacitance are repaired here with a 15% margin.
-repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup -repair_tns 100 -max_passes 10
+# Slew and capacitance with the margin of flow/config.tcl, which covers the
+# measured difference between this estimate and the routed parasitics
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+# Setup by sizing, Vt and pin swaps and buffer removal only: with new
+# buffers or clones, the incremental global router's edge usage fell below
+# zero in the first pass (GRT-0228, usage 65535, on grt-04's database; a
+# fresh incremental session before the pass did not help).
+repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 detailed_placement
 global_connect
@@ -54,5 +54,28 @@ foreach corner {slow fast} {
   }
 }
 puts $report "TNS setup [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps"
+
+# Judgement before detailed routing. Overflow stops global_route (no
+# -allow_congestion), and a congestion report after the incremental route
+# means overflow there. After the route only Vt swaps are made, and any
+# routed hold, slew or capacitance miss fails the repair stage, so the
+# estimate must have none, and the hold margin is counted.
+set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set under_margin [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+  -slack_max [expr {$hold_margin - 0.05}]]]
+utl::teeStringBegin
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set electrical [utl::teeStringEnd]
+set electrical_misses [regexp -all {VIOLATED} $electrical]
+puts $report "hold: worst [format %.1f $hold_worst] ps, [format %d $under_margin] endpoints under the $hold_margin ps margin"
+puts $report "slew, capacitance and fanout misses on the estimate: $electrical_misses"
 puts $report "global routing took [expr {[clock seconds] - $start_time}] s"
 close $report
+set overflow [expr {[file exists $build_dir/grt_congestion_repair.rpt] && [file size $build_dir/grt_congestion_repair.rpt] > 0}]
+if {$overflow} {
+  error "grt: overflow after the repairs' incremental route ($build_dir/grt_congestion_repair.rpt)"
+}
+if {$hold_worst < 0 || $electrical_misses > 0} {
+  puts $electrical
+  error "grt: hold [format %.1f $hold_worst] ps and $electrical_misses slew, capacitance or fanout misses on the estimate; not fit to route"
+}

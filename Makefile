@@ -13,7 +13,7 @@ export TMPDIR := /tmp
 RTL_FILES = $(shell $(PYTHON) flow/design_files.py design.json)
 CONFIG := flow/config.tcl flow/config.mk
 
-.PHONY: base-signoff all synth floorplan pdn bumps place scan cts grt route repair final views ci-flow check-floorplan check-floorplan-negative early ci ci-function ci-implementation picture route-picture signoff fourstate scan-shift scan-shift-negative slvt-share region-utilization clock-tree-report idle-power own-checks-negative slvt-share-negative region-utilization-negative clock-tree-report-negative idle-power-negative route-check-negative view-figures-negative clean FORCE
+.PHONY: base-signoff all synth floorplan pdn bumps place scan cts grt route repair final views ci-flow check-floorplan check-floorplan-negative early ci ci-function ci-implementation picture route-picture unit-picture signoff fourstate scan-shift scan-shift-negative slvt-share region-utilization clock-tree-report idle-power own-checks-negative slvt-share-negative region-utilization-negative clock-tree-report-negative idle-power-negative route-check-negative view-figures-negative repair-misses-negative clean FORCE
 
 all: place
 
@@ -110,23 +110,35 @@ $(BUILD)/route.hash: $(BUILD)/grt.odb FORCE
 $(BUILD)/route.odb: $(BUILD)/route.hash
 	$(call run,drt,$(OPENROAD) flow/drt.tcl)
 
-# Repair on extracted parasitics, and routing of the touched nets
+# Repair on extracted parasitics: Vt swaps only, made on the routed
+# database; the stage fails on any routed hold, slew or capacitance miss.
 repair: $(BUILD)/repair.odb
 
-ROUTE_CHANGED := flow/route_changed.sh flow/route_changed.tcl scripts/hold_nets.py scripts/splice_routes.py scripts/eco_wires.py scripts/layout_db.py
-
 $(BUILD)/repair.hash: $(BUILD)/route.odb FORCE
-	$(call stamp,$(BUILD)/route.odb $(CONFIG) flow/corners.tcl flow/extract.tcl flow/repair.tcl flow/apply_swaps.tcl constraints/mlsd_func.sdc $(ROUTE_CHANGED))
+	$(call stamp,$(BUILD)/route.odb $(CONFIG) flow/corners.tcl flow/extract.tcl flow/repair.tcl flow/apply_swaps.tcl constraints/mlsd_func.sdc)
 
 $(BUILD)/repair.odb: $(BUILD)/repair.hash
-	@rm -f $(BUILD)/repair_placed.odb $(BUILD)/repair_buffered.odb $(BUILD)/repair_swaps.txt
+	@rm -f $(BUILD)/repair_swaps.txt $(BUILD)/repair_misses.txt
 	$(call run,repair_extract,env MLSD_EXTRACT_DB=$(BUILD)/route.odb MLSD_EXTRACT_SPEF=$(BUILD)/route.spef $(OPENROAD) flow/extract.tcl)
 	$(call run,repair,env MLSD_REPAIR_SPEF=$(BUILD)/route.spef $(OPENROAD) flow/repair.tcl)
-	$(call run,repair_route,env MLSD_ROUTE_THREADS=$(THREADS) flow/route_changed.sh $(BUILD)/repair_placed.odb $(BUILD)/repair_nets.txt \
-	  $(BUILD)/repair_changes.txt $(BUILD)/route.odb $(BUILD)/repair_buffered.odb)
 	$(call run,repair_swaps,env MLSD_SWAP_LIST=$(BUILD)/repair_swaps.txt MLSD_SWAP_OUTPUT=$@ \
-	  MLSD_SWAP_INPUT=$(BUILD)/repair_buffered.odb $(OPENROAD) flow/apply_swaps.tcl)
-	@rm -f $(BUILD)/repair_placed.odb $(BUILD)/repair_buffered.odb $(BUILD)/repair_buffered_*.def $(BUILD)/repair_buffered_*.guide
+	  MLSD_SWAP_INPUT=$(BUILD)/route.odb $(OPENROAD) flow/apply_swaps.tcl)
+
+# The routed repair must fail on a routed database with hold and slew
+# misses: the clock buffer with the most sinks swapped to the weakest
+# buffer delays its registers' clock and slows its net's edges.
+repair-misses-negative: $(BUILD)/repair.odb
+	@mkdir -p $(OWN_DIR)/negative/repair
+	@printf '%s\n' 'read_db $(BUILD)/route.odb' 'set most 0' \
+	  'foreach inst [[ord::get_db_block] getInsts] { if {![string match BUF* [[$$inst getMaster] getName]]} { continue }; set net [[$$inst findITerm Y] getNet]; if {$$net ne "NULL" && [$$net getSigType] eq "CLOCK" && [llength [$$net getITerms]] > $$most} { set most [llength [$$net getITerms]]; set slowest $$inst } }' \
+	  '$$slowest swapMaster [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L]' \
+	  'write_db $(OWN_DIR)/negative/repair/route_bad.odb' > $(OWN_DIR)/negative/repair/route_bad.tcl
+	$(OPENROAD) $(OWN_DIR)/negative/repair/route_bad.tcl > $(OWN_DIR)/negative/repair/route_bad.log 2>&1
+	@if env MLSD_REPAIR_INPUT=$(OWN_DIR)/negative/repair/route_bad.odb MLSD_REPAIR_OUTPUT=$(OWN_DIR)/negative/repair \
+	  MLSD_REPAIR_SPEF=$(BUILD)/route.spef $(OPENROAD) flow/repair.tcl > $(OWN_DIR)/negative/repair/repair.log 2>&1; then \
+	  echo "the routed repair passed a database with a weak clock buffer"; exit 1; fi
+	@grep -q 'repair: [0-9]* hold, slew or capacitance misses on the routed parasitics' $(OWN_DIR)/negative/repair/repair.log
+	@echo "the routed repair fails on routed hold and slew misses, as it must"
 
 # Fill, final database, netlist, parasitics and GDS
 final: $(BUILD)/final.gds
@@ -257,7 +269,11 @@ picture: $(BUILD)/place.odb
 # revision are judged side by side, every part runs, and the target fails
 # if any of them failed.
 SIGNOFF_CORES := 6
+# Both revisions are built first, since the ECO rounds' detailed routes and
+# a sign-off run do not fit in memory side by side. An ECO revision that
+# does not build fails its sign-off below, and the base is still judged.
 signoff: $(BUILD)/final.gds
+	@$(MAKE) --no-print-directory eco || echo "make signoff: the ECO revision did not build; its sign-off fails below"
 	@$(MAKE) --no-print-directory -j2 -k base-signoff eco-signoff
 
 base-signoff: $(BUILD)/final.gds
@@ -303,11 +319,11 @@ idle-power: $(FINAL).odb
 	$(PYTHON) scripts/idle_power.py --database $< --netlist $(FINAL).v --spef $(FINAL).spef \
 	  --work $(OWN_DIR)/power | tee $(OWN_DIR)/idle_power.log
 
-own-checks-negative: slvt-share-negative region-utilization-negative clock-tree-report-negative idle-power-negative eco-count-negative eco-root-gates-negative route-check-negative
+own-checks-negative: repair-misses-negative slvt-share-negative region-utilization-negative clock-tree-report-negative idle-power-negative eco-count-negative eco-root-gates-negative route-check-negative
 
-# Every LVT cell swapped to its SLVT twin
-# The wire check of flow/route_changed.sh on a copy whose first routed
-# signal net has lost its wires and that lists no net as routed again
+# The wire check of the ECO rounds (scripts/eco_wires.py) on a copy whose
+# first routed signal net has lost its wires and that lists no net as
+# routed again
 route-check-negative: $(FINAL).odb
 	@mkdir -p $(OWN_DIR)/negative
 	@printf '%s\n' 'read_db $<' \
@@ -320,6 +336,7 @@ route-check-negative: $(FINAL).odb
 	@grep -q 'eco_wires FAIL: 1 unchanged nets lost their wires' $(OWN_DIR)/negative/wires_check.log
 	@echo "eco_wires fails on a database where an unchanged net lost its wires, as it must"
 
+# Every LVT cell swapped to its SLVT twin
 slvt-share-negative: $(FINAL).odb
 	@mkdir -p $(OWN_DIR)/negative
 	@printf '%s\n' 'read_db $<' \
@@ -373,6 +390,12 @@ idle-power-negative: $(FINAL).odb
 route-picture: $(BUILD)/final.gds
 	MLSD_PICTURE_GDS=$< MLSD_LAYER_PROPERTIES=$(KIT)/KLayout/asap7.lyp MLSD_PICTURE=$(BUILD)/final.png \
 	  MLSD_USE_PICTURE=$(BUILD)/final_use.png $(PYTHON_EXE) flow/route_picture.py
+
+# The README's picture of the final database: cells by unit, banks and
+# engines named, signal wires pale, M7 power straps as outlines
+unit-picture: $(BUILD)/final.odb
+	$(PYTHON_EXE) flow/unit_picture.py $(BUILD)/final.def $(BUILD)/final_units.png \
+	  --lef $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEF)
 
 clean:
 	rm -rf $(BUILD) build/flow

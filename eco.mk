@@ -31,10 +31,13 @@ $(ECO_BUILD)/round1.odb: $(ECO_BUILD)/round1.hash
 	$(call run,eco_round1,env MLSD_ECO_INPUT=$(ECO_BASE).odb MLSD_ECO_SPEF=$(ECO_BASE).spef MLSD_ECO_OUTPUT=$(ECO_BUILD) $(ECO_OPENROAD) eco/round1.tcl)
 	$(call run,eco_round1_apply,env MLSD_SWAP_INPUT=$(ECO_BASE).odb MLSD_SWAP_LIST=$(ECO_BUILD)/round1_swaps.txt MLSD_SWAP_OUTPUT=$@ $(ECO_OPENROAD) flow/apply_swaps.tcl)
 
-# Rounds 2 and 3 each read the database and parasitics of the round before
-# and route their changed nets with every other net held.
-ECO_ROUTING := flow/route_changed.sh flow/route_changed.tcl scripts/hold_nets.py scripts/splice_routes.py \
-  scripts/eco_wires.py scripts/layout_db.py eco/extract.tcl
+# Rounds 2 and 3 each read the database and parasitics of the round before.
+# Their changed nets are routed by OpenROAD's detailed router in a session
+# that loads only the round's database (flow/eco_route.tcl), against every
+# other wire as it is; scripts/eco_wires.py then counts the neighbours that
+# the router moved and fails on any net that lost its wires.
+ECO_ROUTE_THREADS := 8
+ECO_ROUTING := flow/eco_route.tcl scripts/eco_wires.py scripts/layout_db.py eco/extract.tcl
 
 # Round 2: long fan-out nets on the failing paths split into load groups,
 # stacked buffers taken out and drivers sized. The long changed nets go to
@@ -49,8 +52,9 @@ $(ECO_BUILD)/round2.hash: $(ECO_BUILD)/round1.odb FORCE
 $(ECO_BUILD)/round2.odb: $(ECO_BUILD)/round2.hash
 	@rm -f $@ $(ECO_BUILD)/round2_routed.odb
 	$(call run,eco_round2,env MLSD_ECO_INPUT=$(ECO_BUILD)/round1.odb MLSD_ECO_SPEF=$(ECO_BUILD)/round1.spef MLSD_ECO_OUTPUT=$(ECO_BUILD) $(ECO_OPENROAD) eco/round2.tcl)
-	$(call run,eco_round2_route,env MLSD_ROUTE_THREADS=4 flow/route_changed.sh $(ECO_BUILD)/round2_placed.odb $(ECO_BUILD)/round2_nets.txt \
-	  $(ECO_BUILD)/round2_changes.txt $(ECO_BUILD)/round1.odb $(ECO_BUILD)/round2_routed.odb)
+	$(call run,eco_round2_route,env MLSD_ROUTE_INPUT=$(ECO_BUILD)/round2_placed.odb MLSD_ROUTE_OUTPUT=$(ECO_BUILD)/round2_routed.odb \
+	  MLSD_ROUTE_THREADS=$(ECO_ROUTE_THREADS) openroad -no_init -threads $(ECO_ROUTE_THREADS) -exit flow/eco_route.tcl)
+	$(call run,eco_round2_wires,$(OWN_PYTHON) scripts/eco_wires.py --neighbours-may-move $(ECO_BUILD)/round1.odb $(ECO_BUILD)/round2_routed.odb $(ECO_BUILD)/round2_nets.txt)
 	$(call run,eco_round2_signal,env MLSD_ECO_INPUT=$(ECO_BUILD)/round2_routed.odb MLSD_ECO_NETS=$(ECO_BUILD)/round2_high_nets.txt \
 	  $(ECO_OPENROAD) eco/signal_nets.tcl)
 	$(call run,eco_round2_extract,env MLSD_ECO_ROUND=round2 MLSD_ECO_INPUT=$(ECO_BUILD)/round2_routed.odb MLSD_ECO_SPEF=$(ECO_BUILD)/round2.spef $(ECO_OPENROAD) eco/extract.tcl)
@@ -66,8 +70,9 @@ $(ECO_BUILD)/round3.hash: $(ECO_BUILD)/round2.odb FORCE
 $(ECO_BUILD)/round3.odb: $(ECO_BUILD)/round3.hash
 	@rm -f $@ $(ECO_BUILD)/round3_routed.odb
 	$(call run,eco_round3,env MLSD_ECO_INPUT=$(ECO_BUILD)/round2.odb MLSD_ECO_SPEF=$(ECO_BUILD)/round2.spef MLSD_ECO_OUTPUT=$(ECO_BUILD) $(ECO_OPENROAD) eco/round3.tcl)
-	$(call run,eco_round3_route,env MLSD_ROUTE_THREADS=4 flow/route_changed.sh $(ECO_BUILD)/round3_placed.odb $(ECO_BUILD)/round3_nets.txt \
-	  $(ECO_BUILD)/round3_changes.txt $(ECO_BUILD)/round2.odb $(ECO_BUILD)/round3_routed.odb)
+	$(call run,eco_round3_route,env MLSD_ROUTE_INPUT=$(ECO_BUILD)/round3_placed.odb MLSD_ROUTE_OUTPUT=$(ECO_BUILD)/round3_routed.odb \
+	  MLSD_ROUTE_THREADS=$(ECO_ROUTE_THREADS) openroad -no_init -threads $(ECO_ROUTE_THREADS) -exit flow/eco_route.tcl)
+	$(call run,eco_round3_wires,$(OWN_PYTHON) scripts/eco_wires.py --neighbours-may-move $(ECO_BUILD)/round2.odb $(ECO_BUILD)/round3_routed.odb $(ECO_BUILD)/round3_nets.txt)
 	$(call run,eco_round3_extract,env MLSD_ECO_ROUND=round3 MLSD_ECO_INPUT=$(ECO_BUILD)/round3_routed.odb MLSD_ECO_SPEF=$(ECO_BUILD)/round3.spef $(ECO_OPENROAD) eco/extract.tcl)
 	mv $(ECO_BUILD)/round3_routed.odb $@
 

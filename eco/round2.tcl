@@ -678,7 +678,12 @@ foreach name $removed {
 }
 close $out
 
-# The database for the scratch router, with the changed nets unrouted
+# Global routes of the changed nets, kept in the database as guides for the
+# detailed router of flow/eco_route.tcl, which routes them against every
+# other wire in a session of its own
+global_route -end_incremental
+
+# The database for the detailed router, with the changed nets unrouted
 write_db $output_dir/${round}_placed.odb
 
 set resized 0

@@ -761,7 +761,12 @@ foreach name $changed {
 }
 close $out
 
-# The database for the scratch router, with the changed nets unrouted
+# Global routes of the changed nets, kept in the database as guides for the
+# detailed router of flow/eco_route.tcl, which routes them against every
+# other wire in a session of its own
+global_route -end_incremental
+
+# The database for the detailed router, with the changed nets unrouted
 write_db $output_dir/${round}_placed.odb
 
 set lines [list "$round: $input_db at 941 ps, estimated parasitics on the changed nets" ""]

@@ -1,5 +1,8 @@
 """Wires of an ECO round against its input: unchanged nets keep every shape, changed nets are routed.
 
+With --neighbours-may-move, unchanged nets whose wires the router moved are
+counted and listed instead of failing the check; a lost wire still fails it.
+
 Run as: openroad -python -no_init -exit scripts/eco_wires.py BEFORE.odb AFTER.odb NETS
 """
 
@@ -91,6 +94,9 @@ def main():
     parser.add_argument('before')
     parser.add_argument('after')
     parser.add_argument('nets', help='nets that the round routed again, one a line')
+    parser.add_argument('--neighbours-may-move', action='store_true',
+                        help='count unchanged nets with other wires without failing: the detailed router '
+                             'of flow/eco_route.tcl may move a neighbour to mend spacing')
     args = parser.parse_args()
 
     before_db, before = read_block(args.before, 'eco_wires')
@@ -132,7 +138,12 @@ def main():
     print(f'nets routed again {len(changed)}, {changed_length / 1000.0:.1f} um of wire')
     print(f'nets with two or more pins and no wire: before {unrouted_before}, after {len(unrouted_after)}')
     faults = []
-    if differ:
+    if differ and args.neighbours_may_move:
+        moved_length = sum(after.findNet(name).getWire().getLength() for name in differ
+                           if after.findNet(name) is not None and after.findNet(name).getWire() is not None)
+        print(f"unchanged nets that the router moved {len(differ)}, {moved_length / 1000.0:.1f} um of wire: "
+              f"{' '.join(differ[:10])}")
+    elif differ:
         faults.append(f"{len(differ)} unchanged nets have other wires: {' '.join(differ[:10])}")
     if lost:
         faults.append(f'{len(lost)} unchanged nets lost their wires, such as {lost[0]}')

@@ -105,7 +105,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument('db')
     parser.add_argument('nets', help='nets to copy, one a line')
-    parser.add_argument('def_file', help='DEF written by eco/route_changed.tcl')
+    parser.add_argument('def_file', help='DEF written by the router of flow/strip_route.tcl')
     parser.add_argument('output')
     args = parser.parse_args()
 

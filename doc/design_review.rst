@@ -398,10 +398,21 @@ These findings changed the design or its flow.
        with the strip's nets held as FIXED ordinary nets, kept the
        router's memory to 2.4 to 12 GB and cleared 7 of the 8 pairs (the
        eighth when both its nets were routed), but left 2 new places
-       against FIXED neighbours (repair-06). Open, in signoff/pending.
+       against FIXED neighbours (repair-06). The cause was then taken
+       out before routing instead (runs/estimate-01): the routed slew
+       exceeded the estimate by up to 16.5% on nets of up to 31 loads near
+       the limit, and by up to 52% above 63, so nets are now split above
+       31 loads and slew and capacitance are repaired with a 20% margin
+       after the tree and at global route; the global-route stage fails
+       unless hold, slew and capacitance are met on its estimate, and the
+       routed repair makes Vt swaps only and fails on any routed miss, so
+       no wire is routed after the full route. Run through global route
+       (grt-04); the routing rows stay in signoff/pending until a sign-off
+       of the new flow shows nothing under them.
      - runs/repair-02, runs/signoff-04, repair-03, repair-04, repair-05,
        repair-06, signoff-07 to signoff-09 (routing rows in
-       signoff/pending)
+       signoff/pending), estimate-01, grt-04,
+       ``make repair-misses-negative``
    * - D7
      - At 941 ps, Vt swaps alone clear 1,090 of 1,140 failing endpoints
        but leave the ``corr_steps`` trees of the event stage at -34.6 ps.
@@ -432,6 +443,33 @@ These findings changed the design or its flow.
        to be applied to the rounds too. The DRC deck finds 10 M4.S.2
        errors beside the same nets (signoff-08, signoff-09); in the
        repair-06 probe one of the nets routed again in a strip cleared
-       its 5 markers and one of those errors' places.
+       its 5 markers and one of those errors' places. The rounds now
+       route their changed nets with OpenROAD's own detailed router on
+       the round's whole database, in a session of its own
+       (flow/eco_route.tcl), which judges the rules against the real
+       neighbours and may move them. As a probe on round 2's database of
+       release 1.0 it fitted in memory (40.1 GB at eight threads, the
+       same as a full route) but stopped 29 minutes in on DRT-1231, a pin
+       without access point on an untouched net, for which the script
+       now routes that net again and retries (eco-10). Not yet run as a
+       make stage.
      - runs/eco-09 (routing check before the sign-off), signoff-08,
-       signoff-09, repair-06
+       signoff-09, repair-06, eco-10
+   * - D9
+     - A rebuild of release 1.0's inputs from an empty build folder on
+       another machine of the same kind repeated placement's counts but
+       not the clock tree on: other cells at global route, another
+       detailed route, no routed slew miss, other ECO rounds and other
+       sign-off results.
+     - medium
+     - No project cause: on this machine every stage from synthesis to
+       global route repeats byte for byte, from an empty folder and from
+       the same inputs, with the thread counts pinned. The tool's
+       floating-point results follow the processor (glibc picks its math
+       routines by the instructions the processor has); with those
+       routines forced to the plain ones, the clock-tree stage mirrored 3
+       cells otherwise. The flow is made robust to it by the changes of
+       D6: margins measured before routing, a judgement at global route,
+       and no wire added after the full route. A release's figures are
+       those of its own sign-off run.
+     - runs/rebuild-01, scripts/compare_db.py

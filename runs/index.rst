@@ -56,4 +56,8 @@ signoff-08  sign-off          +4.7 ps    0.0 ps     10.0   0         10    126,6
 signoff-09  sign-off          +4.7 ps    0.0 ps     10.0   0         10    126,640   release 1.0: both OPEN
 release-1.0 --release         +4.7 ps    0.0 ps     10.0   0         10    126,640   release bars: both FAIL
 repair-06   routed repair     --         --         --     --        --    --        strips: 7 of 8 pairs clear
+estimate-01 grt-03 / route-03 --         --         --     --        --    --        fanout 31, margins 20% / 15
+rebuild-01  global route      -15.1 ps   -227.7 ps  7.6 ps 0         --    126,524   same bytes; CPU math differs
+eco-10      ECO round 2 route --         --         --     --        --    --        fits (40.1 GB); DRT-1231
+grt-04      global route      -18.2 ps   -130.6 ps  12.0   0         --    130,503   fanout limit, grt judged
 =========== ================= ========== ========== ====== ========= ===== ========= ============================

@@ -9,7 +9,12 @@ a programmable list of error events. The output to the soft-decision FEC is
 clock. The block holds 14 `fakeregfile_64x64` macros: an 8-bank sample ring
 and a 6-bank decision ring.
 
-![Routed layout after the routed repair, M2 to M7 and the power grid](runs/repair-04.png)
+![Standard cells by unit, SRAM banks S0-S7 (sample buffer, west) and D0-D5 (decision buffer, east), engines E0-E9, pale signal wires and the M7 power straps](runs/repair-04-units.png)
+
+The picture is release 1.0's base database (repair-04), drawn by
+flow/unit_picture.py: samples enter on the west edge, go through the
+sample banks to the ten engines, the event search and reliability
+stages, and leave through the decision banks on the east edge.
 
 Neither revision is signed off. Release 1.0 is commit 5f2120f
 (doc/release-1.0.rst): `make signoff`, run as one command in a clean
@@ -24,6 +29,21 @@ and on 10 M4 spacing errors of the DRC deck (M4.S.2), all beside nets
 that the rounds routed again; its local skew is 52.7 ps. `signoff run
 --release` fails on both, on these open items (runs/release-1.0). The
 base's database is repair-04's; the RTL is frozen (see below).
+
+Release 1.0's figures came from databases that its commit does not
+rebuild on every machine: a rebuild of the same inputs on another machine
+parted from the clock tree on (runs/rebuild-01), because the tool's
+floating-point results follow the processor. On this machine every stage
+repeats byte for byte. The flow has since been changed so that the routed
+result does not rest on one lucky route: nets are split above 31 loads,
+slew, capacitance and hold are repaired before routing with margins
+measured against the routed parasitics (runs/estimate-01), the stage
+before routing fails unless they are met on the estimate, no wire is
+added after the full route (the routed repair makes Vt swaps only and
+fails on any routed hold, slew or capacitance miss), and the ECO rounds
+route their changed nets with OpenROAD's own detailed router against the
+real neighbours (flow/eco_route.tcl). These changes have been run through
+global route (grt-04); no sign-off of them has been run yet.
 
 ## Targets and measured results
 
@@ -124,19 +144,23 @@ of it in detailed routing; the routed repair takes about 70 minutes
 routes (eco-07 to eco-09), and the two sign-offs with their own checks
 one and a half to two hours side by side (signoff-08, signoff-09).
 
-The routed repair stage (flow/repair.tcl) buffers slew, capacitance and
-hold misses on the extracted parasitics and repairs setup by Vt swaps,
-which keep every wire and are made on a copy of the routed database
-(flow/apply_swaps.tcl). Only the changed nets are routed again, in a
-session where every other net is held as special wiring
-(flow/route_changed.sh), because a detailed route of the whole routed
-block does not fit in memory (runs/repair-01). The held wires are written
-flush with their boxes; before that the router read them half a width
-longer at each end, which caused most of the corner-spacing errors of
-runs/signoff-04 and repair-03. The router still does not judge corner
-spacing against special wiring, which leaves the 10 markers of
-runs/repair-04. MLSD_REPAIR_BUFFERS=0 turns the buffering off. The ECO's
-rounds 2 and 3 route their changed nets with the same router.
+The routed repair stage (flow/repair.tcl) makes Vt swaps only: a cell of
+another Vt has the same footprint and pins, so every wire stays, and the
+swaps are made on the routed database itself (flow/apply_swaps.tcl). Any
+hold, slew or capacitance miss on the extracted parasitics fails the stage
+with its net named (repair_misses.txt), since buffering after the route
+needed a second router whose wires broke spacing rules beside the held
+ones (runs/repair-02 to repair-06); `make repair-misses-negative` shows
+the stage failing on a routed database with a weakened clock buffer. The
+margins that keep routed misses away are set before routing
+(flow/config.tcl, flow/corners.tcl) from runs/estimate-01, and the global
+route stage (flow/grt.tcl) fails unless hold, slew, capacitance and fanout
+are met on its estimate. ECO rounds 2 and 3 write their database with the
+changed nets unrouted and their global routes stored, and
+flow/eco_route.tcl runs OpenROAD's detailed router on it in a session of
+its own, which routes them among the existing wires; on DRT-1231 (a pin
+without access point) it routes the named net again as well, and
+scripts/eco_wires.py counts the neighbours that the router moved.
 
 ## RTL freeze
 
@@ -150,39 +174,34 @@ starts at the first reset. It changes no netlist.
 
 The rows of signoff/pending, and what else is open, in short:
 
-- Base routing rule check: 7 corner-spacing and 3 end-of-line keep-out
-  markers on M2, each beside a net that the routed repair buffered or
-  released and routed again (repair-04, signoff-09). The DRC deck passes.
-  Five attempts: the first buffered repair (136 markers, signoff-04), a
-  check pass that routed the neighbours again as ordinary nets (1,591,
-  repair-03), the held wires written flush (10), the nearby nets held as
-  ordinary nets with FIXED wiring, which ran out of memory in the
-  router's first iteration (repair-05), and, as a probe on copies of the
-  databases, each marker's net routed again in a strip of the die with
-  the strip's nets held as FIXED ordinary nets (repair-06): the router's
-  memory follows the area it covers, and in strips of 5 to 36 um it
-  needed 2.4 to 12 GB; 7 of the 8 marker pairs cleared, the eighth when
-  both its nets were routed, and 2 new places appeared against FIXED
-  neighbours, while the router reported none: it does not judge these
-  rules against special wiring, and seemingly not against FIXED wiring
-  either. The probe's scripts are flow/strip_route.py and
-  flow/strip_route.tcl; they are not yet a make stage.
-- ECO layout: rounds 2 and 3 route their changed nets with the same
-  router, and leave 77 more router-rule markers, most on M4 and M5, and
-  10 M4 spacing errors that the DRC deck finds (M4.S.2); signoff-09 reads
-  OPEN under their pending rows. In repair-06, one of the nets
-  (`u_event._27146_`) routed again in a strip cleared its 5 markers,
-  among them the place of one M4.S.2 error. The fix is to be a stage
-  after the routed repair and after the rounds; the rounds then run
-  again on the new base (about 2.5 hours) before `make signoff`.
+- Base routing rule check (release 1.0): 7 corner-spacing and 3
+  end-of-line keep-out markers on M2, each beside a net that the routed
+  repair buffered and routed again with every other net held (repair-04,
+  signoff-09); the DRC deck passes. After five attempts at a better
+  held-net router (repair-02 to repair-06) the cause is now taken out
+  before routing: nets are split above 31 loads, slew and capacitance are
+  repaired with a 20% margin and hold with 15 ps (runs/estimate-01), the
+  global-route stage fails unless they are met on its estimate (grt-04),
+  and after the full route only Vt swaps are made. The new flow has been
+  run through global route; its route, repair and sign-off are open.
+- ECO layout (release 1.0): rounds 2 and 3 routed their changed nets with
+  the same held-net router, which left 77 more router-rule markers, most
+  on M4 and M5, and 10 M4 spacing errors of the DRC deck (M4.S.2). The
+  rounds now route them with OpenROAD's own detailed router on the
+  round's whole database (flow/eco_route.tcl). As a probe on release
+  1.0's round 2 it fitted in 40.1 GB but stopped on DRT-1231 at 45% of
+  its first iteration (runs/eco-10); the script now routes the named net
+  again and retries. It has not run as a make stage yet.
 - Local skew is 40.0 ps routed against under 30 ps, after three attempts:
   the stock tree (46.6 ps), root gates fixed at the die centre (73.6 ps) and
   delay buffers that balance the gated branches (40.0 ps). The worst pairs
   run between the decision buffer and the engines' record registers. The
   ECO reads 52.7 ps, from the useful skew of its round 3.
 - `make signoff` was run from a clean clone with the built databases, not
-  from an empty build folder; a full rebuild and both sign-offs take more
-  than a working session on this machine.
+  from an empty build folder; a full rebuild, the ECO rounds and both
+  sign-offs take more than a working session on this machine, so such a
+  run is to span two sessions, the content-stamped stages carrying it
+  over.
 - Views (views-02, `make views` in the signoff-08 clone, of the same
   databases as release 1.0) were not read back into a chip-level flow,
   and the ECO's are of a layout with open DRC errors.

@@ -467,8 +467,8 @@ These findings changed the design or its flow.
        the same inputs, with the thread counts pinned. The tool's
        floating-point results follow the processor (glibc picks its math
        routines by the instructions the processor has); with those
-       routines forced to the plain ones, the clock-tree stage mirrored 3
-       cells otherwise. The flow is made robust to it by the changes of
+       routines forced to the plain ones, placement repeated and the
+       clock-tree stage mirrored 3 cells otherwise. The flow is made robust to it by the changes of
        D6: margins measured before routing, a judgement at global route,
        and no wire added after the full route. A release's figures are
        those of its own sign-off run.

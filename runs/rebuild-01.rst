@@ -19,8 +19,9 @@ Debian 13, glibc 2.41, OpenROAD 26Q2), on 2026-12-26:
   the global-route stage again from its clock-tree database, each in a
   folder of its own (``make cts``, ``make grt`` with the earlier stages'
   files and stamps copied);
-- the clock-tree stage once more from the same scan database with
-  glibc's choice of FMA, AVX2 and AVX-512 code turned off
+- the clock-tree stage once more from the same scan database, and the
+  placement stage from the same power-grid database, with glibc's
+  choice of FMA, AVX2 and AVX-512 code turned off
   (``GLIBC_TUNABLES=glibc.cpu.hwcaps=-AVX512F,-AVX2,-FMA,-AVX``), which
   makes the process take the math routines that a processor without
   those instructions would run.
@@ -42,6 +43,7 @@ placement          same bytes; compare_db: same   --
 scan               same bytes                     --
 clock tree         same bytes                     same bytes; compare_db: same
 global route       same bytes                     same bytes; compare_db: same
+placement, no FMA  --                             same bytes (2,324 s)
 clock tree, no FMA --                             3 cells mirrored otherwise
 ================== ============================== ==========================
 
@@ -60,11 +62,12 @@ checksum with the tunable set. With the tunable set, the clock-tree stage
 gave the same tree, buffers and repairs, but ``optimize_mirroring`` turned
 3 cells of the event unit the other way (u_event._31095_, u_event._54589_
 and u_event.rate_plus[90]), which its HPWL evaluation finds equal within
-rounding. Any such difference changes every later stage. The other
-machine's processor is not known here, so its first differing stage
-cannot be named from its databases; its counts point at the clock tree
-(placement repeated the records' counts, the global route did not).
-Placement was not run with the tunable set.
+rounding. Any such difference changes every later stage. Placement,
+run the same way, gave the same bytes (only slower, 2,324 s against
+1,782 s). So the first stage that parts is the clock tree, which is
+also where the other machine's counts part (placement repeated the
+records' counts, the global route did not); that machine's processor
+is not known here, and its databases were not compared.
 
 Nothing in the project causes it, so nothing in the project was changed
 for it. The flow is made robust to it instead (grt-04 and the

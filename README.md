@@ -137,12 +137,15 @@ checks on it, with the count of changed cells (scripts/eco_count.py) and
 the comparison of the eleven root clock gates with the base's
 (scripts/root_gates.py) in place of the four-state run, which reads only
 the frozen RTL. `make views` also prints each revision's port timing
-from its Liberty views and checks their arcs (scripts/view_figures.py). A full
-rebuild of the base takes about four hours on this machine, more than half
-of it in detailed routing; the routed repair takes about 70 minutes
-(repair-04), the three ECO rounds about two and a half hours with their
-routes (eco-07 to eco-09), and the two sign-offs with their own checks
-one and a half to two hours side by side (signoff-08, signoff-09).
+from its Liberty views and checks their arcs (scripts/view_figures.py). On this
+machine, synthesis to global route takes about 75 minutes (rebuild-01,
+grt-04) and the detailed route one and a half to two and a half hours at
+39 to 40 GB (route-03: 144 minutes); each ECO round's detailed route
+needs as much memory and about half an hour for its first iteration
+alone (eco-10), and the two sign-offs with their own checks take one and
+a half to two hours side by side (signoff-08, signoff-09). A full `make
+signoff` from an empty build folder is therefore longer than one working
+session.
 
 The routed repair stage (flow/repair.tcl) makes Vt swaps only: a cell of
 another Vt has the same footprint and pins, so every wire stays, and the

@@ -63,10 +63,14 @@ set output $::env(MLSD_ROUTE_OUTPUT)
 set report [file rootname $output]_violations.rpt
 set released {}
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $report -verbose 1} message]} {
+  # The error carries only its code; the pin is named in the router's log.
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
     break
   }
-  if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+  if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
     error "eco_route: detailed_route failed in attempt $attempt: $message"
   }
   regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name

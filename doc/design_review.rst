@@ -406,12 +406,15 @@ These findings changed the design or its flow.
        after the tree and at global route; the global-route stage fails
        unless hold, slew and capacitance are met on its estimate, and the
        routed repair makes Vt swaps only and fails on any routed miss, so
-       no wire is routed after the full route. Run through global route
-       (grt-04); the routing rows stay in signoff/pending until a sign-off
-       of the new flow shows nothing under them.
+       no wire is routed after the full route. Routed (route-04) with
+       no slew miss and no router violation, but its repair stage
+       stopped on 7 hold misses of up to 2.2 ps, so the hold margin is
+       now 25 ps with a second hold pass at global route, not yet run;
+       the routing rows stay in signoff/pending until a sign-off of the
+       new flow shows nothing under them.
      - runs/repair-02, runs/signoff-04, repair-03, repair-04, repair-05,
        repair-06, signoff-07 to signoff-09 (routing rows in
-       signoff/pending), estimate-01, grt-04,
+       signoff/pending), estimate-01, grt-04, route-04,
        ``make repair-misses-negative``
    * - D7
      - At 941 ps, Vt swaps alone clear 1,090 of 1,140 failing endpoints

@@ -1,10 +1,12 @@
 # Slow and fast corners for the stages from the clock tree on
 
 # The hold margin covers the difference between estimated and extracted
-# parasitics: of the endpoints within 25 ps of the hold limit on the
-# global-route estimate, none lost more than 12.8 ps once routed and
-# extracted (runs/estimate-01).
-set hold_margin 15
+# parasitics. With 15 ps, which covered grt-03's largest loss near the
+# limit (12.8 ps, runs/estimate-01), route-04 missed hold at 7 endpoints
+# by up to 2.2 ps: its endpoints within 25 ps of the limit on the estimate
+# lost up to 20.0 ps once routed (p99.9 18.7 ps, runs/route-04). The
+# margin is therefore 25 ps.
+set hold_margin 25
 
 proc read_corners {} {
   global macro_lib platform_dir

@@ -41,6 +41,19 @@ global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_
 check_placement -verbose
 estimate_parasitics -global_routing
 
+# Legalisation and the incremental route after the repairs took up to 3 ps
+# of hold back (grt-04: 15.0 to 12.0 ps), so hold is repaired once more on
+# the new estimate.
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+  detailed_placement
+  global_connect
+  global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_repair.rpt
+  check_placement -verbose
+  estimate_parasitics -global_routing
+}
+
 write_db $build_dir/grt.odb
 
 # Reports

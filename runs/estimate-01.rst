@@ -79,7 +79,9 @@ What the flow takes from it
   with the net named, and is mended before routing.
 - Hold: endpoints far from the limit lose up to 17.5 ps, but none of the
   11,215 endpoints within 25 ps of it on the estimate lost more than
-  12.8 ps. The hold margin is therefore 15 ps (it was 10).
+  12.8 ps. The hold margin is therefore 15 ps (it was 10). route-04,
+  routed with it, lost up to 20.0 ps near the limit and missed hold at
+  7 endpoints, so the margin is now 25 ps (runs/route-04).
 - Setup reads 17.5 ps better once routed for the median endpoint near
   the limit, and up to 23.7 ps worse for a few; Vt swaps after the route
   repair those, as before.

@@ -38,7 +38,8 @@ repeats byte for byte. The flow has since been changed so that the routed
 result does not rest on one lucky route: nets are split above 31 loads,
 slew, capacitance and hold are repaired before routing with margins
 measured against the routed parasitics (runs/estimate-01), the stage
-before routing fails unless they are met on the estimate, no wire is
+before routing fails unless they are met on the estimate (hold now
+with 25 ps, after route-04 missed by up to 2.2 ps with 15), no wire is
 added after the full route (the routed repair makes Vt swaps only and
 fails on any routed hold, slew or capacitance miss), and the ECO rounds
 route their changed nets with OpenROAD's own detailed router against the
@@ -183,10 +184,13 @@ The rows of signoff/pending, and what else is open, in short:
   signoff-09); the DRC deck passes. After five attempts at a better
   held-net router (repair-02 to repair-06) the cause is now taken out
   before routing: nets are split above 31 loads, slew and capacitance are
-  repaired with a 20% margin and hold with 15 ps (runs/estimate-01), the
-  global-route stage fails unless they are met on its estimate (grt-04),
-  and after the full route only Vt swaps are made. The new flow has been
-  run through global route; its route, repair and sign-off are open.
+  repaired with a 20% margin and hold with 25 ps (runs/estimate-01,
+  route-04), the global-route stage fails unless they are met on its
+  estimate (grt-04), and after the full route only Vt swaps are made.
+  route-04, routed with a 15 ps hold margin, had no slew or capacitance
+  miss and no router violation, but its repair stage stopped on 7 hold
+  misses of up to 2.2 ps; the 25 ps margin and a second hold pass at
+  global route have not been run yet.
 - ECO layout (release 1.0): rounds 2 and 3 routed their changed nets with
   the same held-net router, which left 77 more router-rule markers, most
   on M4 and M5, and 10 M4 spacing errors of the DRC deck (M4.S.2). The

@@ -34,7 +34,7 @@ Release 1.0's figures came from databases that its commit does not
 rebuild on every machine: a rebuild of the same inputs on another machine
 parted from the clock tree on (runs/rebuild-01), because the tool's
 floating-point results follow the processor. On this machine every stage
-repeats byte for byte. The flow has since been changed so that the routed
+from synthesis to global route repeats byte for byte. The flow has since been changed so that the routed
 result does not rest on one lucky route: nets are split above 31 loads,
 slew, capacitance and hold are repaired before routing with margins
 measured against the routed parasitics (runs/estimate-01), the stage
@@ -43,8 +43,10 @@ with 25 ps, after route-04 missed by up to 2.2 ps with 15), no wire is
 added after the full route (the routed repair makes Vt swaps only and
 fails on any routed hold, slew or capacitance miss), and the ECO rounds
 route their changed nets with OpenROAD's own detailed router against the
-real neighbours (flow/eco_route.tcl). These changes have been run through
-global route (grt-04); no sign-off of them has been run yet.
+real neighbours (flow/eco_route.tcl). The base flow with a 15 ps hold
+margin was run through the detailed route (grt-04, route-04); the
+changes since, and the ECO routing, have not run, and no sign-off of the
+new flow has been run yet.
 
 ## Targets and measured results
 

@@ -1,12 +1,15 @@
 # Slow and fast corners for the stages from the clock tree on
 
-# The hold margin covers the difference between estimated and extracted
-# parasitics. With 15 ps, which covered grt-03's largest loss near the
-# limit (12.8 ps, runs/estimate-01), route-04 missed hold at 7 endpoints
-# by up to 2.2 ps: its endpoints within 25 ps of the limit on the estimate
-# lost up to 20.0 ps once routed (p99.9 18.7 ps, runs/route-04). The
-# margin is therefore 25 ps.
-set hold_margin 25
+# The hold margin covers most of the difference between estimated and
+# extracted parasitics. With 15 ps, which covered grt-03's largest loss
+# near the limit (12.8 ps, runs/estimate-01), route-04 missed hold at 7
+# endpoints by up to 2.2 ps: its endpoints within 25 ps of the limit on
+# the estimate lost up to 20.0 ps once routed (p99.9 18.7 ps). A margin of
+# 25 ps did not serve: the tree's hold repair made 12,980 buffers where 15
+# ps made 5,506, and still left -27.7 ps (runs/cts-05). The margin is
+# therefore 15 ps, and flow/repair.tcl takes up the rest after routing by
+# swapping cells on the missed paths to slower Vt, which moves no wire.
+set hold_margin 15
 
 proc read_corners {} {
   global macro_lib platform_dir

@@ -61,4 +61,5 @@ rebuild-01  global route      -15.1 ps   -227.7 ps  7.6 ps 0         --    126,5
 eco-10      ECO round 2 route --         --         --     --        --    --        fits (40.1 GB); DRT-1231
 grt-04      global route      -18.2 ps   -130.6 ps  12.0   0         --    130,503   fanout limit, grt judged
 route-04    detailed route    -14.9 ps   --         -2.2   0         0     130,503   repair stops: 7 hold misses
+cts-05      clock tree        -1.9 ps    --         -27.9  --        --    137,444   hold margin 25 fails: back to 15
 =========== ================= ========== ========== ====== ========= ===== ========= ============================

@@ -99,8 +99,12 @@ grt: $(BUILD)/grt.odb
 $(BUILD)/grt.hash: $(BUILD)/cts.odb FORCE
 	$(call stamp,$(BUILD)/cts.odb $(CONFIG) flow/corners.tcl flow/grt.tcl constraints/mlsd_func.sdc)
 
+# Two sessions: the repairs on the first route's estimate, then a fresh
+# route of the repaired placement and the judgement before detailed routing
 $(BUILD)/grt.odb: $(BUILD)/grt.hash
-	$(call run,grt,$(OPENROAD) flow/grt.tcl)
+	@rm -f $(BUILD)/grt_repaired.odb
+	$(call run,grt_repair,env MLSD_GRT_STEP=repair $(OPENROAD) flow/grt.tcl)
+	$(call run,grt,env MLSD_GRT_STEP=route $(OPENROAD) flow/grt.tcl)
 
 route: $(BUILD)/route.odb
 
@@ -111,7 +115,9 @@ $(BUILD)/route.odb: $(BUILD)/route.hash
 	$(call run,drt,$(OPENROAD) flow/drt.tcl)
 
 # Repair on extracted parasitics: Vt swaps only, made on the routed
-# database; the stage fails on any routed hold, slew or capacitance miss.
+# database (faster cells for setup, slower ones on hold misses); the stage
+# fails on any routed slew or capacitance miss, and on hold misses that the
+# swaps leave.
 repair: $(BUILD)/repair.odb
 
 $(BUILD)/repair.hash: $(BUILD)/route.odb FORCE
@@ -137,7 +143,7 @@ repair-misses-negative: $(BUILD)/repair.odb
 	@if env MLSD_REPAIR_INPUT=$(OWN_DIR)/negative/repair/route_bad.odb MLSD_REPAIR_OUTPUT=$(OWN_DIR)/negative/repair \
 	  MLSD_REPAIR_SPEF=$(BUILD)/route.spef $(OPENROAD) flow/repair.tcl > $(OWN_DIR)/negative/repair/repair.log 2>&1; then \
 	  echo "the routed repair passed a database with a weak clock buffer"; exit 1; fi
-	@grep -q 'repair: [0-9]* hold, slew or capacitance misses on the routed parasitics' $(OWN_DIR)/negative/repair/repair.log
+	@grep -q 'repair: [0-9]* hold, slew or capacitance misses on the routed parasitics after the Vt swaps' $(OWN_DIR)/negative/repair/repair.log
 	@echo "the routed repair fails on routed hold and slew misses, as it must"
 
 # Fill, final database, netlist, parasitics and GDS

@@ -4,10 +4,11 @@
 # another Vt has the same footprint and pins, so a swap leaves every wire in
 # place. Buffering after routing needed a second router for the new nets,
 # whose wires broke spacing rules beside the held ones (runs/repair-02 to
-# repair-06). A routed hold, slew or capacitance miss therefore fails this
-# stage with the pins named: its cause is to be fixed before routing (the
-# margins of flow/config.tcl and flow/corners.tcl) and the block routed
-# again.
+# repair-06). Setup is repaired by swaps to faster Vt, and hold misses that
+# the margin before routing did not cover (flow/corners.tcl) by swaps to
+# slower Vt on their paths. A routed slew or capacitance miss, or a hold
+# miss that the swaps cannot mend, fails this stage with the pins named: its
+# cause is to be fixed before routing and the block routed again.
 
 source flow/config.tcl
 source flow/corners.tcl
@@ -62,13 +63,9 @@ proc routed_misses {file} {
 }
 
 set before [corner_figures]
-set misses [routed_misses $output_dir/repair_misses.txt]
-if {$misses > 0} {
-  set out [open $output_dir/repair_misses.txt]
-  puts [read $out]
-  close $out
-  error "repair: $misses hold, slew or capacitance misses on the routed parasitics ($output_dir/repair_misses.txt); repair them before routing and route again"
-}
+set misses [routed_misses $output_dir/repair_misses_before.txt]
+set misses_before $misses
+puts "repair: $misses hold, slew or capacitance misses on the routed parasitics before the swaps"
 
 # Setup by Vt swap
 # Its last pass upsizes cells even with only vt_swap asked for (three on
@@ -84,6 +81,122 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_pin_swap -skip_last_gasp \
   -match_cell_footprint -repair_tns 100 -max_passes 10
+
+# Hold by slower Vt. Each cell on the data path of a hold miss (the launch
+# flop included, the clock network not) is tried one Vt slower (SLVT to
+# LVT, LVT to RVT). A swap is kept only if the endpoint's hold improves,
+# every setup path through the cell keeps the setup margin, and neither
+# the worst setup slack, the setup TNS nor the worst hold slack elsewhere
+# gets worse.
+proc slower_master {name} {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from $name]} {
+      return [string range $name 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+
+proc endpoint_hold {pin} {
+  set path [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $path]} {
+    return 1e9
+  }
+  return [get_property $path slack]
+}
+
+proc setup_through {cell} {
+  set worst 1e9
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    foreach path [find_timing_paths -path_delay max -through $pin -group_path_count 1 -endpoint_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+set setup_guard 5.0
+# Hold is mended up to a small target above the limit, for the difference
+# between this session's timing and sign-off's; only a miss below zero fails.
+set hold_target 2.0
+set hold_tried [dict create]
+set hold_swaps 0
+for {set pass 1} {$pass <= 10} {incr pass} {
+  set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_target]
+  if {![llength $paths]} {
+    break
+  }
+  # Endpoints and cells are taken from the paths before any swap, since a
+  # swap rebuilds the timing graph under the path objects.
+  set todo {}
+  foreach path $paths {
+    set cells {}
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {[llength $cell] && [lsearch -exact $cells $cell] < 0} {
+        lappend cells $cell
+      }
+    }
+    lappend todo [list [get_property $path endpoint] $cells]
+  }
+  set kept 0
+  foreach item $todo {
+    lassign $item endpoint cells
+    set endpoint_name [get_full_name $endpoint]
+    foreach cell $cells {
+      set inst_name [get_full_name $cell]
+      set inst [sta::sta_to_db_inst $cell]
+      set was [[$inst getMaster] getName]
+      set key [list $inst_name $was $endpoint_name]
+      if {[dict exists $hold_tried $key]} {
+        continue
+      }
+      dict set hold_tried $key 1
+      set twin [slower_master $was]
+      set twin_master [expr {$twin eq "" ? "NULL" : [[ord::get_db] findMaster $twin]}]
+      if {$twin_master eq "NULL" || [string match ICG* $was]} {
+        continue
+      }
+      # Cells whose output drives the clock network keep their Vt
+      set clock_cell 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set clock_cell 1
+        }
+      }
+      if {$clock_cell} {
+        continue
+      }
+      set slack_was [endpoint_hold $endpoint]
+      if {$slack_was >= $hold_target} {
+        break
+      }
+      set setup_was [sta::time_sta_ui [sta::worst_slack_cmd max]]
+      set tns_was [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+      set hold_was [sta::time_sta_ui [sta::worst_slack_cmd min]]
+      $inst swapMaster $twin_master
+      set slack_now [endpoint_hold $endpoint]
+      set through [setup_through $cell]
+      set setup_now [sta::time_sta_ui [sta::worst_slack_cmd max]]
+      set tns_now [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+      set hold_now [sta::time_sta_ui [sta::worst_slack_cmd min]]
+      if {$slack_now > $slack_was + 0.05 && $through >= $setup_guard && $setup_now >= $setup_was - 0.05 \
+          && $tns_now >= $tns_was - 0.05 && $hold_now >= min($hold_was, $slack_was) - 0.05} {
+        incr hold_swaps
+        incr kept
+        puts [format "repair: hold swap %s %s -> %s at %s: %.1f -> %.1f ps, setup through %.1f ps" \
+          $inst_name $was $twin $endpoint_name $slack_was $slack_now $through]
+      } else {
+        $inst swapMaster [[ord::get_db] findMaster $was]
+      }
+    }
+  }
+  if {$kept == 0} {
+    break
+  }
+}
+puts "repair: $hold_swaps hold swaps"
+
 set swaps {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -100,11 +213,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A faster cell shortens hold paths too, so the swaps are checked as well.
 set after [corner_figures]
 set misses [routed_misses $output_dir/repair_misses.txt]
 if {$misses > 0} {
-  error "repair: the Vt swaps leave $misses hold, slew or capacitance misses ($output_dir/repair_misses.txt)"
+  set out [open $output_dir/repair_misses.txt]
+  puts [read $out]
+  close $out
+  error "repair: $misses hold, slew or capacitance misses on the routed parasitics after the Vt swaps ($output_dir/repair_misses.txt); repair them before routing and route again"
 }
 
 # The swaps are made by flow/apply_swaps.tcl on the routed database itself,
@@ -116,7 +231,8 @@ foreach swap $swaps {
 close $swap_list
 
 set report [open $output_dir/repair_report.txt w]
-puts $report "cells [llength [$block getInsts]], Vt swaps [llength $swaps]; no hold, slew or capacitance miss on the routed parasitics"
+puts $report "cells [llength [$block getInsts]], Vt swaps [llength $swaps] ($hold_swaps of them for hold); no hold, slew or capacitance miss on the routed parasitics"
+puts $report "hold, slew or capacitance misses before the swaps: $misses_before ($output_dir/repair_misses_before.txt)"
 puts $report [format "%-22s %10s %10s" "" before after]
 foreach label {"slow setup worst" "slow hold worst" "fast setup worst" "fast hold worst" "TNS setup"} \
     was $before now $after {

@@ -67,6 +67,11 @@ set misses [routed_misses $output_dir/repair_misses_before.txt]
 set misses_before $misses
 puts "repair: $misses hold, slew or capacitance misses on the routed parasitics before the swaps"
 
+# Setup is repaired up to the setup margin, and hold up to the hold target,
+# for the difference between this session's timing and sign-off's.
+set setup_margin 5.0
+set hold_target 2.0
+
 # Setup by Vt swap
 # Its last pass upsizes cells even with only vt_swap asked for (three on
 # route-02, which the swap list then lacked), hence -skip_last_gasp.
@@ -79,8 +84,107 @@ foreach inst [$block getInsts] {
 # is not written.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_pin_swap -skip_last_gasp \
+repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_pin_swap -skip_last_gasp \
   -match_cell_footprint -repair_tns 100 -max_passes 10
+
+# Setup by faster flops. repair_timing leaves the scan flops alone (SDF*
+# is kept out of mapping and repair), so the launch and capture flops of
+# each endpoint under the setup margin are tried one Vt faster here (RVT to
+# LVT, LVT to SLVT). A swap is kept only if the endpoint gains, every hold
+# path from and into the flop keeps the hold target, and neither the worst
+# setup slack, the setup TNS nor the worst hold slack gets worse.
+proc faster_master {name} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $name]} {
+      return [string range $name 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+
+proc endpoint_slack {pin minmax} {
+  set path [find_timing_paths -path_delay $minmax -to $pin -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $path]} {
+    return 1e9
+  }
+  return [get_property $path slack]
+}
+
+# Worst hold slack of the paths that start at the cell's outputs or end at
+# its inputs
+proc hold_around {cell} {
+  set worst 1e9
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    foreach path [find_timing_paths -path_delay min -through $pin -group_path_count 1 -endpoint_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+    set worst [expr {min($worst, [endpoint_slack $pin min])}]
+  }
+  return $worst
+}
+
+proc design_slacks {} {
+  return [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+set flop_swaps 0
+set flop_tried [dict create]
+for {set pass 1} {$pass <= 5} {incr pass} {
+  set todo {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $setup_margin] {
+    set flops {}
+    foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {[llength $cell] && [[[sta::sta_to_db_inst $cell] getMaster] isSequential]} {
+        lappend flops $cell
+      }
+    }
+    lappend todo [list [get_property $path endpoint] $flops]
+  }
+  set kept 0
+  foreach item $todo {
+    lassign $item endpoint flops
+    foreach cell $flops {
+      set inst [sta::sta_to_db_inst $cell]
+      set was [[$inst getMaster] getName]
+      set key [list [get_full_name $cell] $was [get_full_name $endpoint]]
+      if {[dict exists $flop_tried $key]} {
+        continue
+      }
+      dict set flop_tried $key 1
+      set twin [faster_master $was]
+      set twin_master [expr {$twin eq "" ? "NULL" : [[ord::get_db] findMaster $twin]}]
+      if {$twin_master eq "NULL" || [string match ICG* $was]} {
+        continue
+      }
+      set slack_was [endpoint_slack $endpoint max]
+      if {$slack_was >= $setup_margin} {
+        break
+      }
+      lassign [design_slacks] setup_was tns_was hold_was
+      $inst swapMaster $twin_master
+      set slack_now [endpoint_slack $endpoint max]
+      set around [hold_around $cell]
+      lassign [design_slacks] setup_now tns_now hold_now
+      if {$slack_now > $slack_was + 0.05 && $around >= $hold_target && $setup_now >= $setup_was - 0.05 \
+          && $tns_now >= $tns_was - 0.05 && $hold_now >= min($hold_was, $hold_target) - 0.05} {
+        incr flop_swaps
+        incr kept
+        puts [format "repair: setup swap %s %s -> %s at %s: %.1f -> %.1f ps, hold around %.1f ps" \
+          [get_full_name $cell] $was $twin [get_full_name $endpoint] $slack_was $slack_now $around]
+      } else {
+        $inst swapMaster [[ord::get_db] findMaster $was]
+      }
+    }
+  }
+  if {$kept == 0} {
+    break
+  }
+}
+puts "repair: $flop_swaps flop swaps for setup"
 
 # Hold by slower Vt. Each cell on the data path of a hold miss (the launch
 # flop included, the clock network not) is tried one Vt slower (SLVT to
@@ -115,10 +219,10 @@ proc setup_through {cell} {
   return $worst
 }
 
-set setup_guard 5.0
-# Hold is mended up to a small target above the limit, for the difference
-# between this session's timing and sign-off's; only a miss below zero fails.
-set hold_target 2.0
+# Hold is mended up to the hold target above the limit, for the difference
+# between this session's timing and sign-off's; only a miss below zero
+# fails. Setup through a slowed cell keeps the setup margin.
+set setup_guard $setup_margin
 set hold_tried [dict create]
 set hold_swaps 0
 for {set pass 1} {$pass <= 10} {incr pass} {
@@ -231,7 +335,7 @@ foreach swap $swaps {
 close $swap_list
 
 set report [open $output_dir/repair_report.txt w]
-puts $report "cells [llength [$block getInsts]], Vt swaps [llength $swaps] ($hold_swaps of them for hold); no hold, slew or capacitance miss on the routed parasitics"
+puts $report "cells [llength [$block getInsts]], Vt swaps [llength $swaps] ($flop_swaps flops for setup, $hold_swaps cells for hold); no hold, slew or capacitance miss on the routed parasitics"
 puts $report "hold, slew or capacitance misses before the swaps: $misses_before ($output_dir/repair_misses_before.txt)"
 puts $report [format "%-22s %10s %10s" "" before after]
 foreach label {"slow setup worst" "slow hold worst" "fast setup worst" "fast hold worst" "TNS setup"} \

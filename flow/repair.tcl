@@ -110,15 +110,21 @@ proc endpoint_slack {pin minmax} {
   return [get_property $path slack]
 }
 
-# Worst hold slack of the paths that start at the cell's outputs or end at
-# its inputs
-proc hold_around {cell} {
+# Worst slack of the paths through the cell's outputs
+proc through_slack {cell minmax} {
   set worst 1e9
   foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-    foreach path [find_timing_paths -path_delay min -through $pin -group_path_count 1 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -path_delay $minmax -through $pin -group_path_count 1 -endpoint_path_count 1] {
       set worst [expr {min($worst, [get_property $path slack])}]
     }
   }
+  return $worst
+}
+
+# Worst hold slack of the paths that start at the cell's outputs or end at
+# its inputs
+proc hold_around {cell} {
+  set worst [through_slack $cell min]
   foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
     set worst [expr {min($worst, [endpoint_slack $pin min])}]
   }
@@ -201,24 +207,6 @@ proc slower_master {name} {
   return ""
 }
 
-proc endpoint_hold {pin} {
-  set path [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1]
-  if {![llength $path]} {
-    return 1e9
-  }
-  return [get_property $path slack]
-}
-
-proc setup_through {cell} {
-  set worst 1e9
-  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-    foreach path [find_timing_paths -path_delay max -through $pin -group_path_count 1 -endpoint_path_count 1] {
-      set worst [expr {min($worst, [get_property $path slack])}]
-    }
-  }
-  return $worst
-}
-
 # Hold is mended up to the hold target above the limit, for the difference
 # between this session's timing and sign-off's; only a miss below zero
 # fails. Setup through a slowed cell keeps the setup margin.
@@ -271,19 +259,15 @@ for {set pass 1} {$pass <= 10} {incr pass} {
       if {$clock_cell} {
         continue
       }
-      set slack_was [endpoint_hold $endpoint]
+      set slack_was [endpoint_slack $endpoint min]
       if {$slack_was >= $hold_target} {
         break
       }
-      set setup_was [sta::time_sta_ui [sta::worst_slack_cmd max]]
-      set tns_was [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-      set hold_was [sta::time_sta_ui [sta::worst_slack_cmd min]]
+      lassign [design_slacks] setup_was tns_was hold_was
       $inst swapMaster $twin_master
-      set slack_now [endpoint_hold $endpoint]
-      set through [setup_through $cell]
-      set setup_now [sta::time_sta_ui [sta::worst_slack_cmd max]]
-      set tns_now [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-      set hold_now [sta::time_sta_ui [sta::worst_slack_cmd min]]
+      set slack_now [endpoint_slack $endpoint min]
+      set through [through_slack $cell max]
+      lassign [design_slacks] setup_now tns_now hold_now
       if {$slack_now > $slack_was + 0.05 && $through >= $setup_guard && $setup_now >= $setup_was - 0.05 \
           && $tns_now >= $tns_was - 0.05 && $hold_now >= min($hold_was, $slack_was) - 0.05} {
         incr hold_swaps

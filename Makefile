@@ -121,7 +121,7 @@ $(BUILD)/route.odb: $(BUILD)/route.hash
 repair: $(BUILD)/repair.odb
 
 $(BUILD)/repair.hash: $(BUILD)/route.odb FORCE
-	$(call stamp,$(BUILD)/route.odb $(CONFIG) flow/corners.tcl flow/extract.tcl flow/repair.tcl flow/apply_swaps.tcl constraints/mlsd_func.sdc)
+	$(call stamp,$(BUILD)/route.odb $(CONFIG) flow/corners.tcl flow/extract.tcl flow/repair.tcl flow/vt_swaps.tcl flow/apply_swaps.tcl constraints/mlsd_func.sdc)
 
 $(BUILD)/repair.odb: $(BUILD)/repair.hash
 	@rm -f $(BUILD)/repair_swaps.txt $(BUILD)/repair_misses.txt

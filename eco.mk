@@ -21,11 +21,12 @@ eco: $(ECO_FINAL).gds
 # stages, which these targets may remake.
 $(ECO_BUILD)/%: private LOGS := $(ECO_LOGS)
 
-# Round 1: Vt swaps, timed on the base and then made on a copy of it
+# Round 1: Vt swaps (repair_timing's, then faster launch and capture flops),
+# timed on the base and then made on a copy of it
 eco-round1: $(ECO_BUILD)/round1.odb
 
 $(ECO_BUILD)/round1.hash: $(ECO_BASE).odb FORCE
-	$(call stamp,$(ECO_BASE).odb $(ECO_BASE).spef $(ECO_CONFIG) eco/round1.tcl flow/apply_swaps.tcl)
+	$(call stamp,$(ECO_BASE).odb $(ECO_BASE).spef $(ECO_CONFIG) eco/round1.tcl flow/vt_swaps.tcl flow/apply_swaps.tcl)
 
 $(ECO_BUILD)/round1.odb: $(ECO_BUILD)/round1.hash
 	$(call run,eco_round1,env MLSD_ECO_INPUT=$(ECO_BASE).odb MLSD_ECO_SPEF=$(ECO_BASE).spef MLSD_ECO_OUTPUT=$(ECO_BUILD) $(ECO_OPENROAD) eco/round1.tcl)

@@ -1,6 +1,7 @@
 # ECO round 1 at 941 ps: Vt swaps on the failing setup paths
 
 source eco/session.tcl
+source flow/vt_swaps.tcl
 set start_time [clock seconds]
 open_round round1 $build_dir/final.odb $build_dir/final.spef
 
@@ -34,6 +35,12 @@ foreach name [changed_since $original] {
     $inst swapMaster $twin
   }
 }
+
+# The scan flops are outside repair_timing, so the launch and capture flops
+# of the endpoints still under the margin are tried one Vt faster, each
+# kept only where every hold path from and into it keeps 2 ps
+# (flow/vt_swaps.tcl).
+set flop_swaps [swap_flops_for_setup 5.0 2.0 $round]
 set swapped [changed_since $original]
 
 # Flops that drive SRAM inputs
@@ -94,7 +101,7 @@ set worst_bank_before [tcl::mathfunc::min {*}[dict values $bank_hold_before]]
 set worst_bank_after [tcl::mathfunc::min {*}[dict values $bank_hold_after]]
 lappend lines [format "%-28s %10.1f %10.1f ps" "SRAM input hold worst, FF" $worst_bank_before $worst_bank_after]
 lappend lines ""
-lappend lines "Vt swaps [llength $swapped], of which flops driving SRAM inputs [llength $swapped_launchers], undone [llength $reverted]"
+lappend lines "Vt swaps [llength $swapped], of which flops for setup by flow/vt_swaps.tcl $flop_swaps, flops driving SRAM inputs [llength $swapped_launchers], undone [llength $reverted]"
 lappend lines "flops driving SRAM inputs [dict size $sram_launchers]"
 lappend lines [format "SLVT %d of %d standard cells, %.1f%%" $slvt_cells $standard_cells $slvt_pct]
 lappend lines "" [format "%-40s %10s %10s" "SRAM hold at FF" before after]

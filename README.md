@@ -34,19 +34,21 @@ Release 1.0's figures came from databases that its commit does not
 rebuild on every machine: a rebuild of the same inputs on another machine
 parted from the clock tree on (runs/rebuild-01), because the tool's
 floating-point results follow the processor. On this machine every stage
-from synthesis to global route repeats byte for byte. The flow has since been changed so that the routed
-result does not rest on one lucky route: nets are split above 31 loads,
-slew, capacitance and hold are repaired before routing with margins
-measured against the routed parasitics (runs/estimate-01), the stage
-before routing fails unless they are met on the estimate (hold now
-with 25 ps, after route-04 missed by up to 2.2 ps with 15), no wire is
-added after the full route (the routed repair makes Vt swaps only and
-fails on any routed hold, slew or capacitance miss), and the ECO rounds
-route their changed nets with OpenROAD's own detailed router against the
-real neighbours (flow/eco_route.tcl). The base flow with a 15 ps hold
-margin was run through the detailed route (grt-04, route-04); the
-changes since, and the ECO routing, have not run, and no sign-off of the
-new flow has been run yet.
+from synthesis to global route repeats byte for byte. The flow has since been changed so that the routed result does not rest
+on one lucky route: nets are split above 31 loads; slew and capacitance
+are repaired before routing with a 20% margin and hold with 15 ps,
+measured against the routed parasitics (runs/estimate-01, cts-05); global
+routing repairs setup with buffering on a first route's estimate and then
+routes the repaired placement afresh (runs/repair-07); the stage before
+routing fails unless hold, slew and capacitance are met on its estimate;
+no wire is added after the full route (the routed repair makes Vt swaps
+only: faster cells and flops for setup, slower ones on hold misses, and
+fails on any miss they leave); and the ECO rounds route their changed
+nets with OpenROAD's own detailed router against the real neighbours
+(flow/eco_route.tcl). On route-04's database the routed repair alone took
+setup from -14.9 to +5.6 ps and hold from -2.2 to +2.0 ps (repair-07). A
+build of the current flow from an empty build folder is under way (see
+"Open items"); no sign-off of the new flow has been run yet.
 
 ## Targets and measured results
 
@@ -152,16 +154,27 @@ session.
 
 The routed repair stage (flow/repair.tcl) makes Vt swaps only: a cell of
 another Vt has the same footprint and pins, so every wire stays, and the
-swaps are made on the routed database itself (flow/apply_swaps.tcl). Any
-hold, slew or capacitance miss on the extracted parasitics fails the stage
-with its net named (repair_misses.txt), since buffering after the route
-needed a second router whose wires broke spacing rules beside the held
-ones (runs/repair-02 to repair-06); `make repair-misses-negative` shows
-the stage failing on a routed database with a weakened clock buffer. The
-margins that keep routed misses away are set before routing
-(flow/config.tcl, flow/corners.tcl) from runs/estimate-01, and the global
-route stage (flow/grt.tcl) fails unless hold, slew, capacitance and fanout
-are met on its estimate. ECO rounds 2 and 3 write their database with the
+swaps are made on the routed database itself (flow/apply_swaps.tcl).
+Setup is repaired up to 5 ps by repair_timing's swaps to faster Vt and by
+swapping the launch and capture flops of the endpoints left one Vt faster
+(repair_timing leaves the scan flops alone); hold is then repaired up to 2
+ps by swapping cells on the missed paths one Vt slower. Each own swap is
+kept only where its endpoint gains and the setup or hold paths through
+the cell keep their margin. A slew or capacitance miss, or a hold miss
+that the swaps leave, fails the stage with its net named
+(repair_misses.txt), since buffering after the route needed a second
+router whose wires broke spacing rules beside the held ones (runs/repair-02
+to repair-06); `make repair-misses-negative` shows the stage failing on a
+routed database with a weakened clock buffer. The margins that keep
+routed misses small are set before routing (flow/config.tcl,
+flow/corners.tcl) from runs/estimate-01 and cts-05. Global routing
+(flow/grt.tcl) runs in two sessions: the repairs (slew, capacitance,
+setup with buffering, hold) on a first route's estimate with the router
+out of incremental mode, since new buffers drove the incremental
+router's edge usage below zero (GRT-0228), then a fresh route of the
+repaired placement, a touch-up of hold, slew and capacitance in
+incremental mode where needed, and the judgement: the stage fails unless
+hold, slew, capacitance and fanout are met on the estimate. ECO rounds 2 and 3 write their database with the
 changed nets unrouted and their global routes stored, and
 flow/eco_route.tcl runs OpenROAD's detailed router on it in a session of
 its own, which routes them among the existing wires; on DRT-1231 (a pin

@@ -34,7 +34,8 @@ Vt swaps                         2,629       2,681
 ================================ =========== ===========
 
 The 52 flop swaps are 16 corr_steps launch flops, 35 sum_correlation
-capture flops and one engine flop, all LVT to SLVT; each launch swap
-gained 3 to 10 ps at its endpoint, and the worst hold around a swapped
-flop stayed at 9.8 ps or more. Round 1 thus leaves rounds 2 and 3 a
+capture flops and one engine flop, all LVT to SLVT; a launch swap
+gained 0.1 to 15.5 ps at the endpoint it was tried for, and the worst
+hold around a swapped flop was 6.7 ps (the design's worst hold at FF
+after the round). Round 1 thus leaves rounds 2 and 3 a
 fifth of the setup TNS that it left in release 1.0.

@@ -124,7 +124,7 @@ $(BUILD)/repair.hash: $(BUILD)/route.odb FORCE
 	$(call stamp,$(BUILD)/route.odb $(CONFIG) flow/corners.tcl flow/extract.tcl flow/repair.tcl flow/vt_swaps.tcl flow/apply_swaps.tcl constraints/mlsd_func.sdc)
 
 $(BUILD)/repair.odb: $(BUILD)/repair.hash
-	@rm -f $(BUILD)/repair_swaps.txt $(BUILD)/repair_misses.txt
+	@rm -f $(BUILD)/repair_swaps.txt $(BUILD)/repair_misses.txt $(BUILD)/repair_misses_before.txt
 	$(call run,repair_extract,env MLSD_EXTRACT_DB=$(BUILD)/route.odb MLSD_EXTRACT_SPEF=$(BUILD)/route.spef $(OPENROAD) flow/extract.tcl)
 	$(call run,repair,env MLSD_REPAIR_SPEF=$(BUILD)/route.spef $(OPENROAD) flow/repair.tcl)
 	$(call run,repair_swaps,env MLSD_SWAP_LIST=$(BUILD)/repair_swaps.txt MLSD_SWAP_OUTPUT=$@ \

@@ -408,14 +408,21 @@ These findings changed the design or its flow.
        routed repair makes Vt swaps only and fails on any routed miss, so
        no wire is routed after the full route. Routed (route-04) with
        no slew miss and no router violation, but its repair stage
-       stopped on 7 hold misses of up to 2.2 ps, so the hold margin is
-       now 25 ps with a second hold pass at global route, not yet run;
-       the routing rows stay in signoff/pending until a sign-off of the
-       new flow shows nothing under them.
+       stopped on 7 hold misses of up to 2.2 ps. A hold margin of 25 ps
+       did not serve: the tree's repair made 12,980 buffers and still
+       left -27.8 ps (cts-05), so the margin stays 15 ps, and the routed
+       repair now mends hold misses by swapping cells on their paths one
+       Vt slower and setup by swapping launch and capture flops one Vt
+       faster, which repair_timing does not touch; on route-04 that
+       alone gave +5.6 ps setup and +2.0 ps hold (repair-07). Global
+       routing now repairs setup with buffering on a first route's
+       estimate, outside incremental mode, and routes the repaired
+       placement afresh. The routing rows stay in signoff/pending until
+       a sign-off of the new flow shows nothing under them.
      - runs/repair-02, runs/signoff-04, repair-03, repair-04, repair-05,
        repair-06, signoff-07 to signoff-09 (routing rows in
-       signoff/pending), estimate-01, grt-04, route-04,
-       ``make repair-misses-negative``
+       signoff/pending), estimate-01, grt-04, route-04, cts-05,
+       repair-07, ``make repair-misses-negative``
    * - D7
      - At 941 ps, Vt swaps alone clear 1,090 of 1,140 failing endpoints
        but leave the ``corr_steps`` trees of the event stage at -34.6 ps.
@@ -433,8 +440,13 @@ These findings changed the design or its flow.
        three paths one tree level earlier as well estimates +4.3 ps with
        no endpoint failing. All three rounds are now ``make`` stages on
        the repair-04 base: routed, round 2 reaches -30.1 ps and round 3
-       +2.7 ps with none failing, 2,933 cells changed (2.41%).
-     - runs/eco-02 to eco-06 (by hand), eco-07 to eco-09, signoff-08
+       +2.7 ps with none failing, 2,933 cells changed (2.41%). Round 1
+       now also swaps the launch and capture flops of the endpoints left
+       one Vt faster (repair_timing leaves the scan flops alone): on the
+       repair-04 base it leaves -12.7 ps and 9 endpoints where it left
+       -34.5 ps and 53 (eco-11, a probe, not routed).
+     - runs/eco-02 to eco-06 (by hand), eco-07 to eco-09, signoff-08,
+       eco-11
    * - D8
      - The ECO's rounds 2 and 3 route their changed nets with the base's
        held-net router, and its rule check then finds 77 markers beside

@@ -9,10 +9,10 @@ a programmable list of error events. The output to the soft-decision FEC is
 clock. The block holds 14 `fakeregfile_64x64` macros: an 8-bank sample ring
 and a 6-bank decision ring.
 
-![Standard cells by unit, SRAM banks S0-S7 (sample buffer, west) and D0-D5 (decision buffer, east), engines E0-E9, pale signal wires and the M7 power straps](runs/repair-04-units.png)
+![Standard cells by unit, SRAM banks S0-S7 (sample buffer, west) and D0-D5 (decision buffer, east), engines E0-E9, pale signal wires and the M7 power straps](runs/route-05-units.png)
 
-The picture is release 1.0's base database (repair-04), drawn by
-flow/unit_picture.py: samples enter on the west edge, go through the
+The picture is the base database of the release 1.1 build (route-05,
+routed and repaired; not yet signed off), drawn by flow/unit_picture.py: samples enter on the west edge, go through the
 sample banks to the ten engines, the event search and reliability
 stages, and leave through the decision banks on the east edge.
 
@@ -46,9 +46,13 @@ only: faster cells and flops for setup, slower ones on hold misses, and
 fails on any miss they leave); and the ECO rounds route their changed
 nets with OpenROAD's own detailed router against the real neighbours
 (flow/eco_route.tcl). On route-04's database the routed repair alone took
-setup from -14.9 to +5.6 ps and hold from -2.2 to +2.0 ps (repair-07). A
-build of the current flow from an empty build folder is under way (see
-"Open items"); no sign-off of the new flow has been run yet.
+setup from -14.9 to +5.6 ps and hold from -2.2 to +2.0 ps (repair-07).
+In the build of the current flow from an empty build folder (cts-05,
+grt-05, route-05) the base routed with no violation, no routed slew,
+capacitance or hold miss, and met setup (+5.4 ps at SS) and hold (+2.9
+ps at FF) on OpenROAD's timing of its extracted parasitics after 199 Vt
+swaps; its sign-off, the ECO rounds on it and their sign-off have not
+run yet (see "Open items").
 
 ## Targets and measured results
 
@@ -199,13 +203,12 @@ The rows of signoff/pending, and what else is open, in short:
   signoff-09); the DRC deck passes. After five attempts at a better
   held-net router (repair-02 to repair-06) the cause is now taken out
   before routing: nets are split above 31 loads, slew and capacitance are
-  repaired with a 20% margin and hold with 25 ps (runs/estimate-01,
-  route-04), the global-route stage fails unless they are met on its
-  estimate (grt-04), and after the full route only Vt swaps are made.
-  route-04, routed with a 15 ps hold margin, had no slew or capacitance
-  miss and no router violation, but its repair stage stopped on 7 hold
-  misses of up to 2.2 ps; the 25 ps margin and a second hold pass at
-  global route have not been run yet.
+  repaired with a 20% margin and hold with 15 ps (runs/estimate-01,
+  cts-05), global routing repairs setup with buffering and routes afresh
+  (grt-05), and after the full route only Vt swaps are made (repair-07).
+  The release 1.1 build's base (route-05) routed with no router
+  violation and needed no wire after its route; its sign-off is still to
+  run, so the rows stay.
 - ECO layout (release 1.0): rounds 2 and 3 routed their changed nets with
   the same held-net router, which left 77 more router-rule markers, most
   on M4 and M5, and 10 M4 spacing errors of the DRC deck (M4.S.2). The
@@ -213,17 +216,22 @@ The rows of signoff/pending, and what else is open, in short:
   round's whole database (flow/eco_route.tcl). As a probe on release
   1.0's round 2 it fitted in 40.1 GB but stopped on DRT-1231 at 45% of
   its first iteration (runs/eco-10); the script now routes the named net
-  again and retries. It has not run as a make stage yet.
+  again and retries. It has not run as a make stage yet. Round 1 now
+  also swaps launch and capture flops one Vt faster, which on release
+  1.0's base left 9 endpoints at 941 ps where it left 53 (eco-11, a
+  probe).
 - Local skew is 40.0 ps routed against under 30 ps, after three attempts:
   the stock tree (46.6 ps), root gates fixed at the die centre (73.6 ps) and
   delay buffers that balance the gated branches (40.0 ps). The worst pairs
   run between the decision buffer and the engines' record registers. The
   ECO reads 52.7 ps, from the useful skew of its round 3.
-- `make signoff` was run from a clean clone with the built databases, not
-  from an empty build folder; a full rebuild, the ECO rounds and both
-  sign-offs take more than a working session on this machine, so such a
-  run is to span two sessions, the content-stamped stages carrying it
-  over.
+- `make signoff` from an empty build folder (release 1.1) is under way
+  and spans sessions, its content-stamped stages carrying it over: the
+  folder was empty at 2026-12-26 19:55 UTC; synthesis to scan ran at
+  commit 55e4200, the tree, global route and detailed route at 689d396
+  and 44618cf (after cts-05 stopped the first tree), and the repair,
+  final database and ECO rounds at 2d8290e. The base is built; the ECO
+  rounds and both sign-offs are still to run.
 - Views (views-02, `make views` in the signoff-08 clone, of the same
   databases as release 1.0) were not read back into a chip-level flow,
   and the ECO's are of a layout with open DRC errors.

@@ -219,7 +219,8 @@ The rows of signoff/pending, and what else is open, in short:
   again and retries. It has not run as a make stage yet. Round 1 now
   also swaps launch and capture flops one Vt faster, which on release
   1.0's base left 9 endpoints at 941 ps where it left 53 (eco-11, a
-  probe).
+  probe); on the release 1.1 base, whose repair had already swapped the
+  worst paths' flops, it leaves 12 at -31.4 ps (eco-12).
 - Local skew is 40.0 ps routed against under 30 ps, after three attempts:
   the stock tree (46.6 ps), root gates fixed at the die centre (73.6 ps) and
   delay buffers that balance the gated branches (40.0 ps). The worst pairs
@@ -230,8 +231,8 @@ The rows of signoff/pending, and what else is open, in short:
   folder was empty at 2026-12-26 19:55 UTC; synthesis to scan ran at
   commit 55e4200, the tree, global route and detailed route at 689d396
   and 44618cf (after cts-05 stopped the first tree), and the repair,
-  final database and ECO rounds at 2d8290e. The base is built; the ECO
-  rounds and both sign-offs are still to run.
+  final database and ECO round 1 at 2d8290e (route-05, eco-12). The base
+  is built; ECO rounds 2 and 3 and both sign-offs are still to run.
 - Views (views-02, `make views` in the signoff-08 clone, of the same
   databases as release 1.0) were not read back into a chip-level flow,
   and the ECO's are of a layout with open DRC errors.

@@ -68,4 +68,5 @@ grt-05      global route      -20.9 ps   -72.1 ps   14.9   0         --    130,7
 route-05    routed repair     +5.4 ps    0.0 ps     2.9    0         0     130,709   empty folder: met by swaps alone
 eco-12      ECO round 1       -31.4 ps   -135.7 ps  2.9    --        --    --        12 endpoints left at 941 ps
 eco-13      ECO round 2 route -27.8 ps   -136.7 ps  3.0    --        0     --        whole-die router: clean, 1.5 h
+eco-14      ECO round 3 route +1.9 ps    0.0 ps     4.8    --        0     --        ECO closed at 941 ps, 45.6 GB
 =========== ================= ========== ========== ====== ========= ===== ========= ============================

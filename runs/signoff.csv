@@ -7,19 +7,19 @@ mlsd,bench_sustained_end_ns,1386.21
 mlsd,bench_sustained_start_ns,445.41
 mlsd,bench_symbols_per_cycle,8
 mlsd,bench_tail_cycles,201
-mlsd,cell_area_um2,16452.9
+mlsd,cell_area_um2,16828.5
 mlsd,core_area_um2,36186.4
 mlsd,die_area_um2,37896.3
 mlsd,excepted_endpoints,620
 mlsd,exceptions,16
-mlsd,hold_slack_ns,0.009981
+mlsd,hold_slack_ns,0.002872
 mlsd,max_delays_ns,0.98
 mlsd,period_ns,0.98
-mlsd,power_mw,171.351
-mlsd,setup_slack_ns,0.004709
+mlsd,power_mw,171.759
+mlsd,setup_slack_ns,0.005376
 mlsd,synth_cells,113944
 mlsd,timed_endpoints,53961
-mlsd,wire_length_um,705022
+mlsd,wire_length_um,718996
 mlsd_eco,bench_idle_end_ns,2594.74
 mlsd_eco,bench_idle_start_ns,2217.94
 mlsd_eco,bench_latency_base_cycles,218
@@ -28,17 +28,17 @@ mlsd_eco,bench_sustained_end_ns,1332.46
 mlsd_eco,bench_sustained_start_ns,428.139
 mlsd_eco,bench_symbols_per_cycle,8
 mlsd_eco,bench_tail_cycles,201
-mlsd_eco,cell_area_um2,16462.3
+mlsd_eco,cell_area_um2,16833
 mlsd_eco,core_area_um2,36186.4
 mlsd_eco,die_area_um2,37896.3
-mlsd_eco,eco_changed_cells,2733
+mlsd_eco,eco_changed_cells,1543
 mlsd_eco,excepted_endpoints,620
 mlsd_eco,exceptions,16
-mlsd_eco,hold_slack_ns,0.00924
+mlsd_eco,hold_slack_ns,0.004779
 mlsd_eco,max_delays_ns,0.98
 mlsd_eco,period_ns,0.941
-mlsd_eco,power_mw,177.568
-mlsd_eco,setup_slack_ns,0.002669
-mlsd_eco,synth_cells,121667
+mlsd_eco,power_mw,177.885
+mlsd_eco,setup_slack_ns,0.00192
+mlsd_eco,synth_cells,125736
 mlsd_eco,timed_endpoints,53961
-mlsd_eco,wire_length_um,705451
+mlsd_eco,wire_length_um,719133

@@ -360,6 +360,8 @@ These findings changed the design or its flow.
        ungated registers (73.6 ps of local skew on route-02), so each gate
        now gets delay buffers ahead of its clock input until the medians
        meet (40.0 ps at the tree and after routing, still over 30 ps).
+       The release 1.1 build reads 56.2 ps (signoff-10); the cause of the
+       rise has not been read. Open, in signoff/pending.
      - runs/cts-03, runs/cts-04, runs/signoff-03 and
        scripts/clock_tree_report.py
    * - D5
@@ -417,19 +419,24 @@ These findings changed the design or its flow.
        alone gave +5.6 ps setup and +2.0 ps hold (repair-07). Global
        routing now repairs setup with buffering on a first route's
        estimate, outside incremental mode, and routes the repaired
-       placement afresh. The routing rows stay in signoff/pending until
-       a sign-off of the new flow shows nothing under them.
+       placement afresh. Built so from an empty build folder (cts-05,
+       grt-05, route-05), the base routed with no violation, needed no
+       wire after its route (199 Vt swaps) and met setup (+5.4 ps) and
+       hold (+2.9 ps); its sign-off found no router-rule marker and no DRC
+       error, and the routing rows were removed (signoff-10,
+       release-1.1).
      - runs/repair-02, runs/signoff-04, repair-03, repair-04, repair-05,
        repair-06, signoff-07 to signoff-09 (routing rows in
        signoff/pending), estimate-01, grt-04, route-04, cts-05,
-       repair-07, ``make repair-misses-negative``
+       repair-07, ``make repair-misses-negative``, route-05,
+       signoff-10, release-1.1
    * - D7
      - At 941 ps, Vt swaps alone clear 1,090 of 1,140 failing endpoints
        but leave the ``corr_steps`` trees of the event stage at -34.6 ps.
        Their fan-out nets run 40 to 60 um on M2 and M3, and the far loads
        see 21 to 54 ps of wire delay.
      - high
-     - Open. A second round that splits the long fan-out nets into load
+     - Met at 941 ps in release 1.1 (at the end). A second round that splits the long fan-out nets into load
        groups, removes stacked buffers and sizes drivers took TNS from -609
        to -476 ps but left the worst path at -34.7 ps, because the trunks
        to the new buffers stay on M2 and M3. Routed on M4 to M7, the same
@@ -444,18 +451,22 @@ These findings changed the design or its flow.
        now also swaps the launch and capture flops of the endpoints left
        one Vt faster (repair_timing leaves the scan flops alone): on the
        repair-04 base it leaves -12.7 ps and 9 endpoints where it left
-       -34.5 ps and 53 (eco-11, a probe, not routed).
+       -34.5 ps and 53 (eco-11, a probe, not routed). On the release
+       1.1 base the three rounds left -31.4 ps (round 1), -27.8 ps
+       (round 2, routed) and +1.9 ps with no endpoint failing (round 3,
+       routed, latest clk insertion 375.4 ps on its estimate), and the
+       sign-off read setup +1.9 ps and hold +4.8 ps at 941 ps with 1,543
+       cells changed by the goal's formula.
      - runs/eco-02 to eco-06 (by hand), eco-07 to eco-09, signoff-08,
-       eco-11
+       eco-11 to eco-14, signoff-10
    * - D8
      - The ECO's rounds 2 and 3 route their changed nets with the base's
        held-net router, and its rule check then finds 77 markers beside
        those nets, most on M4 and M5 (end-of-line keep-out and spacing,
        corner and metal spacing), where round 2 routes its long nets.
      - medium
-     - Open, in signoff/pending: the same cause as D6 (the router does not
-       judge these rules against held special wiring); the fix of D6 is
-       to be applied to the rounds too. The DRC deck finds 10 M4.S.2
+     - Fixed in release 1.1. The cause was the same as D6's (the router
+       does not judge these rules against held special wiring). The DRC deck finds 10 M4.S.2
        errors beside the same nets (signoff-08, signoff-09); in the
        repair-06 probe one of the nets routed again in a strip cleared
        its 5 markers and one of those errors' places. The rounds now
@@ -466,10 +477,14 @@ These findings changed the design or its flow.
        release 1.0 it fitted in memory (40.1 GB at eight threads, the
        same as a full route) but stopped 29 minutes in on DRT-1231, a pin
        without access point on an untouched net, for which the script
-       now routes that net again and retries (eco-10). Not yet run as a
-       make stage.
+       now routes that net again and retries (eco-10). As make stages on
+       the release 1.1 base, rounds 2 and 3 routed clean with no DRT-1231
+       stop (5,534 and 5,467 s, peaks 41.6 and 45.6 GB), moving 66 and 53
+       neighbouring nets; the ECO's sign-off found no router-rule marker
+       and no DRC error, and the rows were removed (signoff-10,
+       release-1.1).
      - runs/eco-09 (routing check before the sign-off), signoff-08,
-       signoff-09, repair-06, eco-10
+       signoff-09, repair-06, eco-10, eco-13, eco-14, signoff-10
    * - D9
      - A rebuild of release 1.0's inputs from an empty build folder on
        another machine of the same kind repeated placement's counts but

@@ -69,4 +69,6 @@ route-05    routed repair     +5.4 ps    0.0 ps     2.9    0         0     130,7
 eco-12      ECO round 1       -31.4 ps   -135.7 ps  2.9    --        --    --        12 endpoints left at 941 ps
 eco-13      ECO round 2 route -27.8 ps   -136.7 ps  3.0    --        0     --        whole-die router: clean, 1.5 h
 eco-14      ECO round 3 route +1.9 ps    0.0 ps     4.8    --        0     --        ECO closed at 941 ps, 45.6 GB
+signoff-10  sign-off          +5.4 ps    0.0 ps     2.9    0         0     125,736   1.1 build: only stale rows fail
+release-1.1 --release         +5.4 ps    0.0 ps     2.9    0         0     125,736   release 1.1: both PASS
 =========== ================= ========== ========== ====== ========= ===== ========= ============================

@@ -11,82 +11,81 @@ and a 6-bank decision ring.
 
 ![Standard cells by unit, SRAM banks S0-S7 (sample buffer, west) and D0-D5 (decision buffer, east), engines E0-E9, pale signal wires and the M7 power straps](runs/route-05-units.png)
 
-The picture is the base database of the release 1.1 build (route-05,
-routed and repaired; not yet signed off), drawn by flow/unit_picture.py: samples enter on the west edge, go through the
-sample banks to the ten engines, the event search and reliability
-stages, and leave through the decision banks on the east edge.
+The picture is the base database of release 1.1 (route-05, routed and
+repaired, signed off in signoff-10), drawn by flow/unit_picture.py:
+samples enter on the west edge, go through the sample banks to the ten
+engines, the event search and reliability stages, and leave through the
+decision banks on the east edge.
 
-Neither revision is signed off. Release 1.0 is commit 5f2120f
-(doc/release-1.0.rst): `make signoff`, run as one command in a clean
-clone of it with the built databases (runs/signoff-09), gave SIGNOFF OPEN
-for both revisions. The base (`mlsd`, 980 ps) passes everything but the
-10 router-rule markers on M2 that stand in signoff/pending (the DRC deck
-passes), and the own local-skew target is missed at 40.0 ps. The ECO
-revision (`mlsd_eco`, 941 ps), made by `make` in three rounds on the
-base's database, meets timing (setup +2.7 ps at SS, hold +9.2 ps at FF)
-with 2,933 cells changed (2.41%), and is open on 87 router-rule markers
-and on 10 M4 spacing errors of the DRC deck (M4.S.2), all beside nets
-that the rounds routed again; its local skew is 52.7 ps. `signoff run
---release` fails on both, on these open items (runs/release-1.0). The
-base's database is repair-04's; the RTL is frozen (see below).
+Release 1.1 is commit cb721eb (doc/release-1.1.rst). `make signoff`
+built both revisions from an empty build folder, over several make
+commands in one clone whose content-stamped stages carried over
+(runs/signoff-10). Every check of the design passed in both: the base
+(`mlsd`, 980 ps) with setup +5.4 ps at SS and hold +2.9 ps at FF, the
+ECO revision (`mlsd_eco`, 941 ps, three rounds on the base's database)
+with +1.9 ps and +4.8 ps and 1,543 cells changed by the goal's formula;
+neither has a router-rule marker or a DRC error. That run read SIGNOFF
+FAIL only because the layout rows of signoff/pending had nothing under
+them; they were removed, and `signoff run --release` on the same
+databases read SIGNOFF PASS for both (runs/release-1.1). The own local-skew
+target is missed (56.2 ps against under 30 ps), and stands in
+signoff/pending.
 
-Release 1.0's figures came from databases that its commit does not
-rebuild on every machine: a rebuild of the same inputs on another machine
-parted from the clock tree on (runs/rebuild-01), because the tool's
-floating-point results follow the processor. On this machine every stage
-from synthesis to global route repeats byte for byte. The flow has since been changed so that the routed result does not rest
-on one lucky route: nets are split above 31 loads; slew and capacitance
-are repaired before routing with a 20% margin and hold with 15 ps,
-measured against the routed parasitics (runs/estimate-01, cts-05); global
-routing repairs setup with buffering on a first route's estimate and then
-routes the repaired placement afresh (runs/repair-07); the stage before
-routing fails unless hold, slew and capacitance are met on its estimate;
-no wire is added after the full route (the routed repair makes Vt swaps
-only: faster cells and flops for setup, slower ones on hold misses, and
-fails on any miss they leave); and the ECO rounds route their changed
-nets with OpenROAD's own detailed router against the real neighbours
-(flow/eco_route.tcl). On route-04's database the routed repair alone took
-setup from -14.9 to +5.6 ps and hold from -2.2 to +2.0 ps (repair-07).
-In the build of the current flow from an empty build folder (cts-05,
-grt-05, route-05) the base routed with no violation, no routed slew,
-capacitance or hold miss, and met setup (+5.4 ps at SS) and hold (+2.9
-ps at FF) on OpenROAD's timing of its extracted parasitics after 199 Vt
-swaps; its sign-off, the ECO rounds on it and their sign-off have not
-run yet (see "Open items").
+Release 1.0 (commit 5f2120f, doc/release-1.0.rst) left both revisions
+SIGNOFF OPEN on router-rule markers, and in the ECO on M4 spacing errors
+of the DRC deck, beside nets routed again after the full route with
+every other net held. Its figures came from databases that its commit
+does not rebuild on every machine: a rebuild of the same inputs on
+another machine parted from the clock tree on (runs/rebuild-01), because
+the tool's floating-point results follow the processor; on this machine
+every stage from synthesis to global route repeats byte for byte. The
+flow of release 1.1 takes the causes out instead: nets are split above
+31 loads; slew and capacitance are repaired before routing with a 20%
+margin and hold with 15 ps, measured against the routed parasitics
+(runs/estimate-01, cts-05); global routing repairs setup with buffering
+on a first route's estimate and then routes the repaired placement
+afresh (grt-05); the stage before routing fails unless hold, slew and
+capacitance are met on its estimate; no wire is added after the full
+route (the routed repair makes Vt swaps only: faster cells and flops for
+setup, slower ones on hold misses, and fails on any miss they leave;
+repair-07, route-05); and the ECO rounds route their changed nets with
+OpenROAD's detailed router on the round's whole database, against the
+real neighbours (flow/eco_route.tcl, eco-13, eco-14).
 
 ## Targets and measured results
 
-All figures are from runs/signoff-09 (`make signoff` in a clean clone of
-commit 5f2120f, release 1.0), which equal those of signoff-08: the
-base's database is repair-04's (routed repair at commit a478cb9 on
-route-03), the ECO's is round 3's (eco-09, made by `make` at commit
-39775b4). Another run is named where it applies.
+All figures are from runs/signoff-10 (`make signoff` from an empty build
+folder, release 1.1): the base's database is route-05's, the ECO's is
+round 3's (eco-14). The `--release` verdicts are from runs/release-1.1.
+Release 1.0's figures are in doc/release-1.0.rst; they came from
+databases that its commit does not rebuild on every machine
+(runs/rebuild-01).
 
 | target | limit | base `mlsd` (980 ps) | ECO `mlsd_eco` (941 ps) |
 |---|---|---|---|
-| verdict of `signoff run` | SIGNOFF PASS | OPEN (routing markers, pending) | OPEN (routing markers and 10 M4 spacing errors of the DRC deck, pending) |
-| verdict of `signoff run --release` | SIGNOFF PASS | FAIL (open items, release-1.0) | FAIL (open items, release-1.0) |
-| clk setup at SS | no negative slack | +4.7 ps | +2.7 ps |
-| hold at FF | no negative slack | +10.0 ps | +9.2 ps |
+| verdict of `signoff run` (signoff-10) | SIGNOFF PASS | FAIL only on two pending rows with nothing under them, since removed | FAIL only on twelve pending rows with nothing under them, since removed |
+| verdict of `signoff run --release` (release-1.1) | SIGNOFF PASS | PASS | PASS |
+| clk setup at SS | no negative slack | +5.4 ps | +1.9 ps |
+| hold at FF | no negative slack | +2.9 ps | +4.8 ps |
 | pclk, 5 ns | met | met | met |
 | scan shift, 100 MHz | met | met; 16 chains, 12,870 flops shift right | met; 16 chains, 12,870 flops |
 | sustained throughput | 8 symbols a cycle | 8.0 | 8.0 |
 | latency, input to output | stated in doc/interface.rst | 222 cycles (218 plus slot wait) | 219 cycles |
 | size | about 50,000 cells | 113,944 cells at four events (synthesis) | same netlist |
 | die | 37,300 to 38,500 um2 | 37,896 um2, fixed | same outline |
-| cells changed by the ECO | at most 5% (6,083), no flop added | -- | 2,933 (2.41%), 0 flops (scripts/eco_count.py) |
+| cells changed by the ECO | at most 5% of standard cells, no flop added | -- | 1,621 (1.29%, scripts/eco_count.py, limit 6,286), 0 flops added; 1,543 by the goal's formula (limit 6,077) |
 | root clock gates | frozen | -- | unchanged (scripts/root_gates.py) |
-| SLVT share | at most 35% | 8.5% | 10.7% |
-| region utilization | at most 70% each | 53.7, 57.5, 54.0% | 53.7, 57.5, 54.1% |
-| layers | M1 to M7 signals, M8 and M9 power | M2 to M7; DRC deck passes, 10 router-rule markers on M2 (missed) | M2 to M7; 10 M4 spacing errors in the DRC deck and 87 router-rule markers (missed) |
-| clock insertion at SS | at most 400 ps | 382.5 ps | 395.7 ps |
-| local skew at SS | under 30 ps | 40.0 ps (missed) | 52.7 ps (missed; round 3's useful skew) |
-| slew | 0.32 ns | met, worst 0.309 ns at SS | met, worst 0.309 ns at SS |
-| idle power | at most 15% of full load | 12.7% (9.02 of 71.28 mW, cells at TT) | 12.7% (9.06 of 71.51 mW) |
-| static IR drop | 3% per rail | 1.62% VDD, 1.37% VSS | 1.68% VDD, 1.41% VSS |
-| power on the workload, TT | stated | 171.4 mW (banks 100.0 mW) | 177.6 mW (banks 103.1 mW) |
+| SLVT share | at most 35% | 8.7% | 9.9% |
+| region utilization | at most 70% each | 55.1, 58.6, 54.6% | 55.1, 58.6, 54.7% |
+| layers | M1 to M7 signals, M8 and M9 power | M2 to M7; no router-rule marker, DRC deck passes | M2 to M7; no router-rule marker, DRC deck passes |
+| clock insertion at SS | at most 400 ps | 374.7 ps | 374.7 ps |
+| local skew at SS | under 30 ps | 56.2 ps (missed) | 56.1 ps (missed) |
+| slew | 0.32 ns | met, worst 0.289 ns at SS | met, worst 0.289 ns at SS |
+| idle power | at most 15% of full load | 12.5% (8.95 of 71.69 mW, cells at TT) | 12.5% (8.98 of 71.81 mW) |
+| static IR drop | 3% per rail | 1.52% VDD, 1.37% VSS | 1.58% VDD, 1.41% VSS |
+| power on the workload, TT | stated | 171.8 mW (banks 100.0 mW) | 177.9 mW (banks 103.1 mW) |
 | RTL against the netlist | rtl check passes | passes | passes |
-| views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC | built (views-02) | built (views-02) |
+| views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC | not yet built for release 1.1 (views-02 are release 1.0's) | not yet built for release 1.1 |
 
 The measured size is 2.3 times the plan's estimate. The specification
 ("Sizes, floorplan and clocking") gives the count by unit and the reason,
@@ -149,12 +148,11 @@ the frozen RTL. `make views` also prints each revision's port timing
 from its Liberty views and checks their arcs (scripts/view_figures.py). On this
 machine, synthesis to global route takes about 75 minutes (rebuild-01,
 grt-04) and the detailed route one and a half to two and a half hours at
-39 to 40 GB (route-03: 144 minutes); each ECO round's detailed route
-needs as much memory and about half an hour for its first iteration
-alone (eco-10), and the two sign-offs with their own checks take one and
-a half to two hours side by side (signoff-08, signoff-09). A full `make
-signoff` from an empty build folder is therefore longer than one working
-session.
+39 to 40 GB (route-05: 168 minutes); each routed ECO round's detailed
+route takes about an hour and a half at up to 45.6 GB (eco-13, eco-14),
+and the two sign-offs take about an hour side by side, with their own
+checks after them (signoff-10). A full `make signoff` from an empty build
+folder is therefore longer than one working session.
 
 The routed repair stage (flow/repair.tcl) makes Vt swaps only: a cell of
 another Vt has the same footprint and pins, so every wire stays, and the
@@ -197,48 +195,26 @@ starts at the first reset. It changes no netlist.
 
 The rows of signoff/pending, and what else is open, in short:
 
-- Base routing rule check (release 1.0): 7 corner-spacing and 3
-  end-of-line keep-out markers on M2, each beside a net that the routed
-  repair buffered and routed again with every other net held (repair-04,
-  signoff-09); the DRC deck passes. After five attempts at a better
-  held-net router (repair-02 to repair-06) the cause is now taken out
-  before routing: nets are split above 31 loads, slew and capacitance are
-  repaired with a 20% margin and hold with 15 ps (runs/estimate-01,
-  cts-05), global routing repairs setup with buffering and routes afresh
-  (grt-05), and after the full route only Vt swaps are made (repair-07).
-  The release 1.1 build's base (route-05) routed with no router
-  violation and needed no wire after its route; its sign-off is still to
-  run, so the rows stay.
-- ECO layout (release 1.0): rounds 2 and 3 routed their changed nets with
-  the same held-net router, which left 77 more router-rule markers, most
-  on M4 and M5, and 10 M4 spacing errors of the DRC deck (M4.S.2). The
-  rounds now route them with OpenROAD's own detailed router on the
-  round's whole database (flow/eco_route.tcl). As a probe on release
-  1.0's round 2 it fitted in 40.1 GB but stopped on DRT-1231 at 45% of
-  its first iteration (runs/eco-10); the script now routes the named net
-  again and retries. It has not run as a make stage yet. Round 1 now
-  also swaps launch and capture flops one Vt faster, which on release
-  1.0's base left 9 endpoints at 941 ps where it left 53 (eco-11, a
-  probe); on the release 1.1 base, whose repair had already swapped the
-  worst paths' flops, it leaves 12 at -31.4 ps (eco-12).
-- Local skew is 40.0 ps routed against under 30 ps, after three attempts:
-  the stock tree (46.6 ps), root gates fixed at the die centre (73.6 ps) and
-  delay buffers that balance the gated branches (40.0 ps). The worst pairs
-  run between the decision buffer and the engines' record registers. The
-  ECO reads 52.7 ps, from the useful skew of its round 3.
-- `make signoff` from an empty build folder (release 1.1) is under way
-  and spans sessions, its content-stamped stages carrying it over: the
-  folder was empty at 2026-12-26 19:55 UTC; synthesis to scan ran at
-  commit 55e4200, the tree, global route and detailed route at 689d396
-  and 44618cf (after cts-05 stopped the first tree), and the repair,
-  final database and ECO round 1 at 2d8290e (route-05, eco-12). The base
-  is built; ECO rounds 2 and 3 and both sign-offs are still to run.
-- Views (views-02, `make views` in the signoff-08 clone, of the same
-  databases as release 1.0) were not read back into a chip-level flow,
-  and the ECO's are of a layout with open DRC errors.
-- Release 1.0 (doc/release-1.0.rst) is made with its misses listed:
-  `signoff run --release` gives SIGNOFF FAIL on both revisions, on the
-  open items above (runs/release-1.0).
+- Local skew is 56.2 ps (base) and 56.1 ps (ECO) routed against under
+  30 ps (signoff-10), worst between the record registers of engines 0
+  and 1. Release 1.0's tree read 40.0 ps after three attempts: the stock
+  tree (46.6 ps), root gates fixed at the die centre (73.6 ps) and delay
+  buffers that balance the gated branches (40.0 ps). The cause of the
+  rise with the release 1.1 flow has not been read.
+- `make signoff` has not been run again since the layout rows were
+  removed, so no `make signoff` run of the release 1.1 databases reads
+  PASS; `signoff run --release` on the same databases stands in
+  (runs/release-1.1).
+- Views of the release 1.1 databases are not built (views-01 and
+  views-02 are release 1.0's), and no view has been read back into a
+  chip-level flow.
+- ECO round 2 writes its list of changed nets before its incremental
+  global route ends, and that route took up the wires of three more
+  nets; the detailed router routed them, but the list and the round's
+  report miss them (runs/eco-13).
+- The ECO route peaks at 45.6 GB (round 3) on a 48 GB machine, and each
+  routed round takes about an hour and a half; nothing may run beside
+  it.
 - Size is 113,944 cells against the requirement's about 50,000 (R12); the
   customer's view is needed.
 

@@ -12,7 +12,7 @@ and a 6-bank decision ring.
 ![Standard cells by unit, SRAM banks S0-S7 (sample buffer, west) and D0-D5 (decision buffer, east), engines E0-E9, pale signal wires and the M7 power straps](runs/route-05-units.png)
 
 The picture is the base database of release 1.1 (route-05, routed and
-repaired, signed off in signoff-10), drawn by flow/unit_picture.py:
+repaired, signed off in release-1.1), drawn by flow/unit_picture.py:
 samples enter on the west edge, go through the sample banks to the ten
 engines, the event search and reliability stages, and leave through the
 decision banks on the east edge.

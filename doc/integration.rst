@@ -182,9 +182,9 @@ rails                checkerboard: VDD at (20.510, 16.160), alternating
                      along every row and from row to row
 ==================== ======================================================
 
-On the sustained workload the block draws 171.3 mW, of which the 14 banks
-draw 100.0 mW, and with this array the static drop is 11.4 mV (1.62%) on
-VDD and 9.6 mV (1.37%) on VSS (signoff-03), against the block's limit of 3%
+On the sustained workload the block draws 171.8 mW, of which the 14 banks
+draw 100.0 mW, and with this array the static drop is 10.7 mV (1.52%) on
+VDD and 9.6 mV (1.37%) on VSS (signoff-10, base), against the block's limit of 3%
 for each rail. The bumps are taken as ideal supplies there, so the drop in
 the package, the bumps and any chip-level grid above the block adds to the
 block's own. The 3% is the block's share of the chip's budget, and the
@@ -248,37 +248,35 @@ item                     ``mlsd``                     ``mlsd_eco``
 clk period               980 ps                       941 ps
 port budgets             40% and 50% of 980 ps        40% and 50% of 941 ps
 clk setup uncertainty    29.4 ps                      29.4 ps, kept from the base
-SLVT share (at most 35%) 8.5% of the cells            10.7% after round 3 (eco-09)
+SLVT share (at most 35%) 8.7% of the cells            9.9% after round 3 (signoff-10)
 cells changed            none                         at most 5% of the base's standard
-                                                      cells over all rounds (6,083);
-                                                      2,933 after round 3 (eco-09)
+                                                      cells over all rounds (6,286);
+                                                      1,621 after round 3 (signoff-10)
 clock tree               as built                     root gates and their drive as the
-                                                      base's; 22 delay buffers on 18
-                                                      leaf nets of the event stage, and
-                                                      18 ``corr_steps`` flops clocked
-                                                      one tree level earlier (round 3)
+                                                      base's; 14 clock buffers on 13
+                                                      leaf nets, which clock 23 capture
+                                                      flops later (round 3, eco-14)
 ======================== ============================ ==================================
 
-The ECO's rounds: round 1 swaps Vt; round 2 splits the long fan-out nets
-of the event stage's ``corr_steps`` flops into load groups and routes
-the long ones on M4 to M7; round 3 clocks the ``sum_correlation`` capture
-flops that still failed later, and their launch flops earlier, by a few
-tens of picoseconds (useful skew), with buffers on the scan inputs that
-lose hold by it. Its local skew is therefore larger than the base's.
+The ECO's rounds: round 1 swaps Vt; round 2 splits long fan-out nets
+into load groups and routes the long ones on M4 to M7; round 3 clocks
+the capture flops that still failed later by a few tens of picoseconds
+(useful skew), with buffers on the scan inputs that lose hold by it.
+The changed nets of rounds 2 and 3 were routed by the detailed router
+among the existing wires, which also moved 66 and 53 neighbouring nets,
+engine clock nets among them (eco-13, eco-14).
 
 Every view of both revisions names the block ``mlsd``: the Liberty cell,
 the LEF macro, the GDS top cell and the netlist module. The chip reads the
 views of one revision only, and the file and library names tell them apart.
 
-Neither revision is signed off (release 1.0, signoff-09: SIGNOFF OPEN for
-both; doc/release-1.0.rst). The base meets timing,
-slew, IR drop and the DRC deck, and is open on 10 router-rule markers on
-M2 and on the local-skew target (40.0 ps against under 30 ps). The ECO
-revision meets timing at 941 ps (setup +2.7 ps at SS, hold +9.2 ps at
-FF), but the kit's DRC deck finds 10 M4 spacing errors beside nets that
-its rounds 2 and 3 routed again, so its layout is not clean; its local
-skew is 52.7 ps, from the useful skew of round 3. The README lists the
-open items.
+Both revisions are signed off in release 1.1 (doc/release-1.1.rst):
+``make signoff`` reads SIGNOFF PASS for both (signoff-11), as does
+``signoff run --release`` (release-1.1). The base meets timing at 980
+ps (setup +5.4 ps at SS, hold +2.9 ps at FF), the ECO revision at 941
+ps (+1.9 and +4.8 ps); neither has a router-rule marker or a DRC error.
+Both miss the project's local-skew target (56.2 and 56.1 ps against
+under 30 ps). The README lists the open items.
 
 Views
 -----
@@ -329,33 +327,41 @@ minimum and maximum clock-tree-path arcs, against which the chip balances
 its tree. ``make views`` prints these figures for each revision from its
 Liberty views (scripts/view_figures.py, which also fails if an input
 lacks its setup or hold arc or a clock-to-output delay does not fall from
-SS to TT to FF). The views of views-02 give (ps, over all ports of each
-group; base ``mlsd`` from repair-04, ECO ``mlsd_eco`` after round 3):
+SS to TT to FF). The views of release 1.1 (runs/views-03) give (ps, over
+all ports of each group; base ``mlsd`` from route-05, ECO ``mlsd_eco``
+after round 3 of eco-14):
 
 ================================ ============== ============== ==============
 figure, ``mlsd``                 SS             TT             FF
 ================================ ============== ============== ==============
-clk insertion, min to max        215 to 381     170 to 293     144 to 250
-clk to ``out_*``, 4 fF load      444 to 530     332 to 387     269 to 308
-``in_*`` setup                   -185 to -129   -154 to -129   -142 to -126
-``in_*`` hold                    162 to 213     149 to 174     140 to 162
-pclk to APB outputs, 10 fF load  207 to 238     151 to 172     120 to 134
+clk insertion, min to max        216 to 372     169 to 283     142 to 241
+clk to ``out_*``, 4 fF load      414 to 492     309 to 360     251 to 286
+``in_*`` setup                   -171 to -125   -144 to -123   -132 to -119
+``in_*`` hold                    158 to 198     143 to 165     133 to 153
+pclk to APB outputs, 10 fF load  202 to 226     148 to 163     117 to 129
 ================================ ============== ============== ==============
 
 ================================ ============== ============== ==============
 figure, ``mlsd_eco``             SS             TT             FF
 ================================ ============== ============== ==============
-clk insertion, min to max        215 to 389     170 to 293     144 to 250
-clk to ``out_*``, 4 fF load      446 to 531     333 to 388     270 to 308
-``in_*`` setup                   -185 to -129   -154 to -129   -142 to -126
-``in_*`` hold                    162 to 213     149 to 174     140 to 162
-pclk to APB outputs, 10 fF load  207 to 238     151 to 172     120 to 134
+clk insertion, min to max        215 to 373     169 to 282     142 to 240
+clk to ``out_*``, 4 fF load      415 to 492     310 to 360     252 to 287
+``in_*`` setup                   -170 to -124   -143 to -122   -131 to -118
+``in_*`` hold                    156 to 197     141 to 164     132 to 152
+pclk to APB outputs, 10 fF load  202 to 226     148 to 163     117 to 129
 ================================ ============== ============== ==============
 
-The ECO's latest clk insertion at SS is 8 ps later than the base's,
-because round 3 clocks some ``sum_correlation`` flops of the event stage
-later (useful skew). The chip balances its tree against the revision that
-it uses.
+The two revisions' views lie within 2 ps of each other. Against release
+1.0's views (views-02), the outputs come about 30 ps earlier at SS and the
+latest register clock 9 ps earlier, so a chip tree balanced to release
+1.0 is balanced again. The chip balances its tree against the revision
+that it uses.
+
+The views have been read back into a chip-level timing run only by a
+scratch probe (runs/views-03): the Liberty view loads and times every
+port register of a wrapper. Its comparison with the netlist and SPEF read
+in flat does not measure the model's error, because the flat run loses
+the block's clk port net's parasitics.
 
 The kit's extraction rules have a single RC corner, so the block has one
 extraction for all three corners. Sign-off, which extracts for itself, does

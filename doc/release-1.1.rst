@@ -10,7 +10,11 @@ runs/signoff.csv and the pending list without the layout rows, under
 which that run found nothing. ``signoff run --release`` was run on both
 revisions at this commit, on the databases of that build
 (runs/release-1.1). The commits after it add records and documents
-only.
+only, until the clock-tree change of runs/cts-06, which is not part of
+release 1.1. ``make signoff`` was run again in the same build folder at
+commit 1895ccf, rebuilt nothing, and read SIGNOFF PASS for both
+revisions (runs/signoff-11); ``make views`` then built the hand-off
+views of both (runs/views-03).
 
 What changed from release 1.0
 -----------------------------
@@ -48,6 +52,7 @@ database                       route-05 (routed, 199 Vt swaps)   ECO rounds 1 to
 ``make signoff`` (signoff-10)  every design check passes; FAIL   every design check passes; FAIL
                                on two pending rows with nothing  on twelve pending rows with
                                under them                        nothing under them
+``make signoff`` (signoff-11)  SIGNOFF PASS                      SIGNOFF PASS
 ``--release`` (release-1.1)    SIGNOFF PASS                      SIGNOFF PASS
 setup at SS / hold at FF       +5.4 / +2.9 ps                    +1.9 / +4.8 ps
 router rule check, DRC deck    0 violations, none                0 violations, none
@@ -74,21 +79,24 @@ Hand-off views
 Liberty timing views at SS, TT and FF (each written in an OpenROAD
 session of its own, from constraints without set_driving_cell), the final
 Verilog netlist, the SPEF and the SDC of the func and shift modes. The
-views of release 1.1's databases have not been built yet: views-01 and
-views-02 are of release 1.0's databases.
+views of release 1.1's databases were built at commit 1895ccf
+(runs/views-03), and scripts/view_figures.py passed both: clk insertion
+216 to 372 ps at SS, clock-to-output 414 to 492 ps at SS with 4 fF, about
+30 ps earlier than release 1.0's views. doc/integration.rst gives the
+figures of every corner.
 
 Open items
 ----------
 
 - Local skew: 56.2 ps (base) and 56.1 ps (ECO) against under 30 ps, in
   signoff/pending with the three attempts on the tree of release 1.0
-  (40.0 ps). The rise from 40.0 ps came with the new flow's tree and
-  repairs; its cause has not been read.
-- The views of the release 1.1 databases are not built, and no view has
-  been read back into a chip-level flow.
-- ``make signoff`` has not yet been run again after the pending rows were
-  removed, so no ``make signoff`` run of these databases has read PASS;
-  the ``--release`` runs stand in for it.
+  (40.0 ps). Its cause (runs/cts-06): the tree builder's own delay
+  buffers ahead of the root gates of engines 1, 7 and 8 left those
+  branches 38 to 44 ps late. Without them the tree reads 31.4 ps on the
+  estimate; that tree is not routed and not in this release.
+- The views were read back into a chip-level timing run only by a
+  scratch probe (runs/views-03); the model's error against a flat
+  reference was not measured.
 - ECO round 2 writes its list of changed nets before
   ``global_route -end_incremental``, which took up the wires of three more
   nets; the router routed them, but the list and the round's report

@@ -71,4 +71,7 @@ eco-13      ECO round 2 route -27.8 ps   -136.7 ps  3.0    --        0     --   
 eco-14      ECO round 3 route +1.9 ps    0.0 ps     4.8    --        0     --        ECO closed at 941 ps, 45.6 GB
 signoff-10  sign-off          +5.4 ps    0.0 ps     2.9    0         0     125,736   1.1 build: only stale rows fail
 release-1.1 --release         +5.4 ps    0.0 ps     2.9    0         0     125,736   release 1.1: both PASS
+signoff-11  sign-off          +5.4 ps    0.0 ps     2.9    0         0     125,736   make signoff: both PASS
+views-03    hand-off views    --         --         --     --        --    --        release 1.1 views built
+cts-06      clock tree        -1.0 ps    -1.0 ps    13.0   --        --    129,937   skew cause; 31.4 ps est.
 =========== ================= ========== ========== ====== ========= ===== ========= ============================

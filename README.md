@@ -27,9 +27,12 @@ with +1.9 ps and +4.8 ps and 1,543 cells changed by the goal's formula;
 neither has a router-rule marker or a DRC error. That run read SIGNOFF
 FAIL only because the layout rows of signoff/pending had nothing under
 them; they were removed, and `signoff run --release` on the same
-databases read SIGNOFF PASS for both (runs/release-1.1). The own local-skew
-target is missed (56.2 ps against under 30 ps), and stands in
-signoff/pending.
+databases read SIGNOFF PASS for both (runs/release-1.1), as did `make
+signoff` run again in the same build folder at commit 1895ccf, which
+rebuilt nothing (runs/signoff-11). The views of both revisions were
+built from those databases (runs/views-03). The own local-skew target
+is missed (56.2 ps against under 30 ps), and stands in signoff/pending;
+its cause has been found (runs/cts-06).
 
 Release 1.0 (commit 5f2120f, doc/release-1.0.rst) left both revisions
 SIGNOFF OPEN on router-rule markers, and in the ECO on M4 spacing errors
@@ -55,15 +58,16 @@ real neighbours (flow/eco_route.tcl, eco-13, eco-14).
 ## Targets and measured results
 
 All figures are from runs/signoff-10 (`make signoff` from an empty build
-folder, release 1.1): the base's database is route-05's, the ECO's is
-round 3's (eco-14). The `--release` verdicts are from runs/release-1.1.
+folder, release 1.1), which signoff-11 repeated on the same databases:
+the base's database is route-05's, the ECO's is round 3's (eco-14). The
+`--release` verdicts are from runs/release-1.1.
 Release 1.0's figures are in doc/release-1.0.rst; they came from
 databases that its commit does not rebuild on every machine
 (runs/rebuild-01).
 
 | target | limit | base `mlsd` (980 ps) | ECO `mlsd_eco` (941 ps) |
 |---|---|---|---|
-| verdict of `signoff run` (signoff-10) | SIGNOFF PASS | FAIL only on two pending rows with nothing under them, since removed | FAIL only on twelve pending rows with nothing under them, since removed |
+| verdict of `signoff run` in `make signoff` (signoff-11) | SIGNOFF PASS | PASS | PASS |
 | verdict of `signoff run --release` (release-1.1) | SIGNOFF PASS | PASS | PASS |
 | clk setup at SS | no negative slack | +5.4 ps | +1.9 ps |
 | hold at FF | no negative slack | +2.9 ps | +4.8 ps |
@@ -85,7 +89,7 @@ databases that its commit does not rebuild on every machine
 | static IR drop | 3% per rail | 1.52% VDD, 1.37% VSS | 1.58% VDD, 1.41% VSS |
 | power on the workload, TT | stated | 171.8 mW (banks 100.0 mW) | 177.9 mW (banks 103.1 mW) |
 | RTL against the netlist | rtl check passes | passes | passes |
-| views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC | not yet built for release 1.1 (views-02 are release 1.0's) | not yet built for release 1.1 |
+| views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC | built (views-03), Liberty arcs checked | built (views-03), Liberty arcs checked |
 
 The measured size is 2.3 times the plan's estimate. The specification
 ("Sizes, floorplan and clocking") gives the count by unit and the reason,
@@ -196,18 +200,21 @@ starts at the first reset. It changes no netlist.
 The rows of signoff/pending, and what else is open, in short:
 
 - Local skew is 56.2 ps (base) and 56.1 ps (ECO) routed against under
-  30 ps (signoff-10), worst between the record registers of engines 0
-  and 1. Release 1.0's tree read 40.0 ps after three attempts: the stock
-  tree (46.6 ps), root gates fixed at the die centre (73.6 ps) and delay
-  buffers that balance the gated branches (40.0 ps). The cause of the
-  rise with the release 1.1 flow has not been read.
-- `make signoff` has not been run again since the layout rows were
-  removed, so no `make signoff` run of the release 1.1 databases reads
-  PASS; `signoff run --release` on the same databases stands in
-  (runs/release-1.1).
-- Views of the release 1.1 databases are not built (views-01 and
-  views-02 are release 1.0's), and no view has been read back into a
-  chip-level flow.
+  30 ps (signoff-10, signoff-11), worst between the record registers of
+  engines 0 and 1. Release 1.0's tree read 40.0 ps after three attempts:
+  the stock tree (46.6 ps), root gates fixed at the die centre (73.6 ps)
+  and delay buffers that balance the gated branches (40.0 ps). The cause
+  of the rise (runs/cts-06): the tree builder's own latency balancing put
+  chains of three and four delay buffers ahead of the root gates of
+  engines 1, 7 and 8, whose branches then came 38 to 44 ps late, and the
+  flow's balancing can only delay a branch. Taking the gates off those
+  chains before balancing gave 31.4 ps on the estimate at the tree stage
+  (6 paths at 30 ps or more, from 594); that tree is not yet routed and
+  is not in release 1.1.
+- The views have been read back into a chip-level timing run only by a
+  scratch probe (runs/views-03). The Liberty view loads and times, but
+  its error was not measured, because the flat reference lost the
+  block's clk port net's parasitics.
 - ECO round 2 writes its list of changed nets before its incremental
   global route ends, and that route took up the wires of three more
   nets; the detailed router routed them, but the list and the round's

@@ -360,9 +360,14 @@ These findings changed the design or its flow.
        ungated registers (73.6 ps of local skew on route-02), so each gate
        now gets delay buffers ahead of its clock input until the medians
        meet (40.0 ps at the tree and after routing, still over 30 ps).
-       The release 1.1 build reads 56.2 ps (signoff-10); the cause of the
-       rise has not been read. Open, in signoff/pending.
-     - runs/cts-03, runs/cts-04, runs/signoff-03 and
+       The release 1.1 build reads 56.2 ps (signoff-10, signoff-11). Its
+       cause: the tree builder's own latency balancing put three and four
+       delay buffers ahead of the gates of engines 1, 7 and 8, leaving
+       their branches 38 to 44 ps late, which delay buffers cannot mend.
+       Taking each gate off those buffers before balancing gave 31.4 ps
+       on the estimate at the tree stage, not yet routed and not in
+       release 1.1. Open, in signoff/pending.
+     - runs/cts-03, runs/cts-04, runs/signoff-03, runs/cts-06 and
        scripts/clock_tree_report.py
    * - D5
      - Shift-mode removal from ``rst_n`` to the clk reset synchronizer

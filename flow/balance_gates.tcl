@@ -1,9 +1,10 @@
 # Gated branches against the ungated tree
 # The builder puts the eleven root gates on a small tree of their own and
 # balances it apart from the ungated registers, so the gated branches came
-# 9 to 50 ps early (runs/cts-03). Each gate gets a chain of delay buffers
-# ahead of its clock input, so that the median arrival of its registers
-# meets that of the ungated registers. Needs gates, tree_nets and arrival.
+# 9 to 50 ps early (runs/cts-03). Each gate is taken off the builder's own
+# delay buffers and then gets a chain of delay buffers ahead of its clock
+# input, so that the median arrival of its registers meets that of the
+# ungated registers. Needs gates, tree_nets and arrival.
 
 set gate_delay_buffer BUFx2_ASAP7_75t_SL
 
@@ -32,6 +33,60 @@ proc median_arrival {pins} {
   set values [lsort -real $values]
   return [lindex $values [expr {[llength $values] / 2}]]
 }
+
+# Delay chains of the tree builder ahead of the gates
+# The builder balances latency by its own estimate and puts chains of up to
+# four BUFx12 delay buffers ahead of some gates; the timer then read those
+# branches 38 to 44 ps late (runs/cts-06), which delay buffers cannot mend.
+# Each gate is first taken off such a chain, and buffers left driving
+# nothing are removed.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set builder_chains {}
+foreach gate $gates {
+  set clock_pin [$gate findITerm CLK]
+  set net [$clock_pin getNet]
+  set count 0
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match delaybuf_* [$driver getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    incr count
+  }
+  dict set builder_chains [$gate getName] $count
+  if {$count == 0} {
+    continue
+  }
+  set old [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect $net
+  while {1} {
+    set loads 0
+    foreach iterm [$old getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set driver [net_driver $old]
+    if {$loads > 0 || $driver eq ""} {
+      break
+    }
+    set next [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old
+    set old $next
+  }
+}
+estimate_parasitics -placement
 
 set ungated_pins {}
 foreach net $tree_nets {

@@ -643,9 +643,6 @@ foreach net [$block getNets] {
   }
   lappend route_nets $name
 }
-set out [open $output_dir/${round}_nets.txt w]
-puts $out [join $route_nets \n]
-close $out
 
 # Nets for M4 to M7: those estimated on M4 and every other long net to
 # route again, measured after legalisation
@@ -683,6 +680,19 @@ close $out
 # other wire in a session of its own
 global_route -end_incremental
 
+# The list for the detailed router's check and the report, written after
+# the incremental route, which can take up the wires of further nets
+set route_taken {}
+foreach name [unwired_nets $block] {
+  if {$name ni $route_nets} {
+    lappend route_taken $name
+  }
+}
+lappend route_nets {*}$route_taken
+set out [open $output_dir/${round}_nets.txt w]
+puts $out [join $route_nets \n]
+close $out
+
 # The database for the detailed router, with the changed nets unrouted
 write_db $output_dir/${round}_placed.odb
 
@@ -703,7 +713,7 @@ lappend lines ""
 lappend lines "nets split [llength $split_nets], buffers added [llength $new_buffers], stacked buffers taken out [llength $bypassed]"
 lappend lines "cells changed [expr {[llength $changed] + [llength $removed]}]: resized $resized, Vt only [expr {[llength $changed] - $resized - $added}], added $added, removed [llength $removed], moved in legalisation $moved"
 lappend lines [format "largest shift of a new buffer in legalisation %.2f um" $largest_shift]
-lappend lines "nets to route again [llength $route_nets], on M4 to M7 [llength $route_high]"
+lappend lines "nets to route again [llength $route_nets], on M4 to M7 [llength $route_high], unwired by the incremental global route [llength $route_taken]"
 lappend lines [format "SLVT %d of %d standard cells, %.1f%%" $slvt_cells $standard_cells $slvt_pct]
 lappend lines "" "$round took [expr {[clock seconds] - $start_time}] s"
 write_round_report $output_dir/${round}_report.txt $lines

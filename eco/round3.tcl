@@ -750,9 +750,6 @@ foreach net [$block getNets] {
   }
   lappend route_nets $name
 }
-set out [open $output_dir/${round}_nets.txt w]
-puts $out [join $route_nets \n]
-close $out
 
 set out [open $output_dir/${round}_changes.txt w]
 foreach name $changed {
@@ -765,6 +762,19 @@ close $out
 # detailed router of flow/eco_route.tcl, which routes them against every
 # other wire in a session of its own
 global_route -end_incremental
+
+# The list for the detailed router's check and the report, written after
+# the incremental route, which can take up the wires of further nets
+set route_taken {}
+foreach name [unwired_nets $block] {
+  if {$name ni $route_nets} {
+    lappend route_taken $name
+  }
+}
+lappend route_nets {*}$route_taken
+set out [open $output_dir/${round}_nets.txt w]
+puts $out [join $route_nets \n]
+close $out
 
 # The database for the detailed router, with the changed nets unrouted
 write_db $output_dir/${round}_placed.odb
@@ -793,7 +803,7 @@ lappend lines "capture flops delayed [llength $delayed] on [dict size $groups] l
 lappend lines "launch flops clocked one level up [llength $raised] of [dict size $launch_tried] tried, registers clocked later [llength $later], Vt swaps [llength [lsearch -all -inline -not $swap_lines {*taken back}]]"
 lappend lines "cells changed [llength $changed], moved in legalisation $moved, and [llength $raised] flops on a new clock net"
 lappend lines [format "largest shift of a new buffer in legalisation %.2f um" $largest_shift]
-lappend lines "nets to route again [llength $route_nets]"
+lappend lines "nets to route again [llength $route_nets], unwired by the incremental global route [llength $route_taken]"
 lappend lines [format "SLVT %d of %d standard cells, %.1f%%" $slvt_cells $standard_cells $slvt_pct]
 lappend lines "" "$round took [expr {[clock seconds] - $start_time}] s"
 write_round_report $output_dir/${round}_report.txt $lines

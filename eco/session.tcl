@@ -141,6 +141,25 @@ proc sram_hold {} {
   return [list $banks $launchers]
 }
 
+# Signal nets with two or more pins and no wire: after a round's
+# incremental global route, the nets that the round unrouted and any whose
+# wires that route took up as well (runs/eco-13)
+proc unwired_nets {block} {
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  return [lsort $names]
+}
+
 proc write_round_report {file lines} {
   set out [open $file w]
   foreach line $lines {

@@ -100,7 +100,7 @@ Open items
 - ECO round 2 writes its list of changed nets before
   ``global_route -end_incremental``, which took up the wires of three more
   nets; the router routed them, but the list and the round's report
-  miss them (runs/eco-13).
+  miss them (runs/eco-13). Mended after the release (commit 4e045a6).
 - The ECO route peaks at 45.6 GB (round 3) on a 48 GB machine.
 - Size: 113,944 cells against the requirement's about 50,000 (R12); the
   customer's view is needed.

@@ -93,5 +93,9 @@ between engines 7 and 9, whose gates now stand 8.8 ps apart after
 balancing in steps of about 19 ps, on top of the spread inside each
 branch.
 
-Not done: the trial was not routed here; the change is not in release
-1.1, whose databases keep the tree of cts-05.
+The change went into flow/balance_gates.tcl and flow/cts.tcl (the
+report's builder column) at commit 436d146, after release 1.1, whose
+databases keep the tree of cts-05. ``make grt`` with the same flow files, in a
+clone whose build folder held the release 1.1 build's stages up to scan,
+made the same tree as the trial (the figures above) in 985 s. Not done here: the tree was not routed in
+this run; the routed figure is a later record's.

@@ -34,6 +34,14 @@ built from those databases (runs/views-03). The own local-skew target
 is missed (56.2 ps against under 30 ps), and stands in signoff/pending;
 its cause has been found (runs/cts-06).
 
+The flow at the head of the repository differs from release 1.1 in two
+places, neither yet built through to sign-off: the tree stage takes each
+root clock gate off the tree builder's own delay buffers before
+balancing (runs/cts-06), and ECO rounds 2 and 3 write their list of
+nets to route after the incremental global route. `make` at the head
+therefore rebuilds from the clock tree on; release 1.1's databases are
+those of commit cb721eb.
+
 Release 1.0 (commit 5f2120f, doc/release-1.0.rst) left both revisions
 SIGNOFF OPEN on router-rule markers, and in the ECO on M4 spacing errors
 of the DRC deck, beside nets routed again after the full route with
@@ -215,10 +223,11 @@ The rows of signoff/pending, and what else is open, in short:
   scratch probe (runs/views-03). The Liberty view loads and times, but
   its error was not measured, because the flat reference lost the
   block's clk port net's parasitics.
-- ECO round 2 writes its list of changed nets before its incremental
-  global route ends, and that route took up the wires of three more
-  nets; the detailed router routed them, but the list and the round's
-  report miss them (runs/eco-13).
+- In release 1.1, ECO round 2 wrote its list of changed nets before its
+  incremental global route ended, and that route took up the wires of
+  three more nets; the detailed router routed them, but the list and the
+  round's report miss them (runs/eco-13). The rounds now write the list
+  after that route (commit 4e045a6), which is not yet built through.
 - The ECO route peaks at 45.6 GB (round 3) on a 48 GB machine, and each
   routed round takes about an hour and a half; nothing may run beside
   it.

@@ -763,18 +763,8 @@ close $out
 # other wire in a session of its own
 global_route -end_incremental
 
-# The list for the detailed router's check and the report, written after
-# the incremental route, which can take up the wires of further nets
-set route_taken {}
-foreach name [unwired_nets $block] {
-  if {$name ni $route_nets} {
-    lappend route_taken $name
-  }
-}
+set route_taken [write_route_nets $block $route_nets $output_dir/${round}_nets.txt]
 lappend route_nets {*}$route_taken
-set out [open $output_dir/${round}_nets.txt w]
-puts $out [join $route_nets \n]
-close $out
 
 # The database for the detailed router, with the changed nets unrouted
 write_db $output_dir/${round}_placed.odb

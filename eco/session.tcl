@@ -160,6 +160,22 @@ proc unwired_nets {block} {
   return [lsort $names]
 }
 
+# Writes the list of nets for the detailed router's check and the report
+# after the incremental global route: the round's nets, then any net whose
+# wires that route took up. Returns the latter.
+proc write_route_nets {block route_nets file} {
+  set taken {}
+  foreach name [unwired_nets $block] {
+    if {$name ni $route_nets} {
+      lappend taken $name
+    }
+  }
+  set out [open $file w]
+  puts $out [join [concat $route_nets $taken] \n]
+  close $out
+  return $taken
+}
+
 proc write_round_report {file lines} {
   set out [open $file w]
   foreach line $lines {

@@ -31,10 +31,11 @@ database, six threads, 1,160 s, beside the detailed route of route-06
     u_event_gate.u_icg                   0    -3.1        0     0      0      -5.6
 
 The gates now lie within 7.7 ps of each other (17.0 ps in cts-06). The
-event gate has no chain and stays 5.6 ps late; engine 0's trim left it
-at -3 ps or better, and legalization and the new estimate took it to
--7.0 ps. Every gate but one ends late, since the trim stops once within
-3 ps and legalization then moved the buffers.
+event gate has no chain and stays 5.6 ps late. The trim judges each gate
+before the last legalization and estimate, and the figures above are
+taken after them, so they can lie outside 3 ps (engine 0 at -7.0 ps).
+The trim approaches from the late side (one buffer more, then faster
+buffers), and every gate but one ends late.
 
 scripts/clock_tree_report.py on the tree database, estimated parasitics,
 SS::

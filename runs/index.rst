@@ -74,4 +74,5 @@ release-1.1 --release         +5.4 ps    0.0 ps     2.9    0         0     125,7
 signoff-11  sign-off          +5.4 ps    0.0 ps     2.9    0         0     125,736   make signoff: both PASS
 views-03    hand-off views    --         --         --     --        --    --        release 1.1 views built
 cts-06      clock tree        -1.0 ps    -1.0 ps    13.0   --        --    129,937   skew cause; 31.4 ps est.
+cts-07      clock tree        -1.0 ps    -1.0 ps    13.3   --        --    129,861   gates trimmed; 29.3 ps est.
 =========== ================= ========== ========== ====== ========= ===== ========= ============================

@@ -365,9 +365,10 @@ These findings changed the design or its flow.
        delay buffers ahead of the gates of engines 1, 7 and 8, leaving
        their branches 38 to 44 ps late, which delay buffers cannot mend.
        Taking each gate off those buffers before balancing gave 31.4 ps
-       on the estimate at the tree stage, not yet routed and not in
-       release 1.1. Open, in signoff/pending.
-     - runs/cts-03, runs/cts-04, runs/signoff-03, runs/cts-06 and
+       on the estimate at the tree stage, and trimming the gates with
+       faster buffers in their chains 29.3 ps; neither is in release
+       1.1, and the trimmed tree is not routed. Open, in signoff/pending.
+     - runs/cts-03, runs/cts-04, runs/signoff-03, runs/cts-06, runs/cts-07 and
        scripts/clock_tree_report.py
    * - D5
      - Shift-mode removal from ``rst_n`` to the clk reset synchronizer

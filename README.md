@@ -37,8 +37,10 @@ its cause has been found (runs/cts-06).
 The flow at the head of the repository differs from release 1.1 in two
 places, neither yet built through to sign-off: the tree stage takes each
 root clock gate off the tree builder's own delay buffers before
-balancing (runs/cts-06), and ECO rounds 2 and 3 write their list of
-nets to route after the incremental global route. `make` at the head
+balancing and trims the gates with faster buffers after it (runs/cts-06,
+cts-07: local skew 29.3 ps on the estimate at the tree stage), and ECO
+rounds 2 and 3 write their list of nets to route after the incremental
+global route. `make` at the head
 therefore rebuilds from the clock tree on; release 1.1's databases are
 those of commit cb721eb.
 
@@ -217,8 +219,9 @@ The rows of signoff/pending, and what else is open, in short:
   engines 1, 7 and 8, whose branches then came 38 to 44 ps late, and the
   flow's balancing can only delay a branch. Taking the gates off those
   chains before balancing gave 31.4 ps on the estimate at the tree stage
-  (6 paths at 30 ps or more, from 594); that tree is not yet routed and
-  is not in release 1.1.
+  (6 paths at 30 ps or more, from 594), and trimming the gates with
+  faster buffers then 29.3 ps (no path at 30 ps; cts-07). Neither tree
+  is in release 1.1; the cts-07 tree is not routed.
 - The views have been read back into a chip-level timing run only by a
   scratch probe (runs/views-03). The Liberty view loads and times, but
   its error was not measured, because the flat reference lost the

@@ -13,7 +13,7 @@ export TMPDIR := /tmp
 RTL_FILES = $(shell $(PYTHON) flow/design_files.py design.json)
 CONFIG := flow/config.tcl flow/config.mk
 
-.PHONY: base-signoff all synth floorplan pdn bumps place scan cts grt route repair final views ci-flow check-floorplan check-floorplan-negative early ci ci-function ci-implementation picture route-picture unit-picture signoff fourstate scan-shift scan-shift-negative slvt-share region-utilization clock-tree-report idle-power own-checks-negative slvt-share-negative region-utilization-negative clock-tree-report-negative idle-power-negative route-check-negative view-figures-negative repair-misses-negative clean FORCE
+.PHONY: base-signoff all synth floorplan pdn bumps place scan cts grt route repair final views ci-flow check-floorplan check-floorplan-negative early ci ci-function ci-implementation picture route-picture unit-picture signoff fourstate scan-shift scan-shift-negative slvt-share region-utilization clock-tree-report idle-power own-checks-negative slvt-share-negative region-utilization-negative clock-tree-report-negative idle-power-negative route-check-negative view-figures-negative view-ports view-port-compare-negative repair-misses-negative clean FORCE
 
 all: place
 
@@ -211,6 +211,40 @@ view-figures-negative:
 	  > $(OWN_DIR)/negative/views_order.log 2>&1; then echo "view_figures passed the corners in the wrong order"; exit 1; fi
 	@grep -q 'clock-to-output not ordered SS > TT > FF' $(OWN_DIR)/negative/views_order.log
 	@echo "view_figures fails on a missing hold arc and on corners out of order, as it must"
+
+# Port timing of each revision's Liberty view against its netlist and
+# parasitics, under the same port constraints, at SS and FF
+# (scripts/view_port_timing.tcl, scripts/view_port_compare.py). A report
+# for the integration notes: it fails only when a run or a log fails.
+.PHONY: view-ports view-port-compare-negative
+define view_ports
+	@mkdir -p $(2)/ports
+	@for corner in SS FF; do for form in model netlist; do \
+	  echo "view_port_timing $(1) $$corner $$form"; \
+	  env MLSD_VIEWS_DIR=$(2) MLSD_VIEWS_NAME=$(1) MLSD_CORNER=$$corner MLSD_FORM=$$form MLSD_WORK=$(2)/ports \
+	    sta -no_init -exit scripts/view_port_timing.tcl > $(2)/ports/$${corner}_$$form.log 2>&1 \
+	    || { tail -20 $(2)/ports/$${corner}_$$form.log; exit 1; }; \
+	done; done
+	@for corner in SS FF; do \
+	  $(PYTHON) scripts/view_port_compare.py $$corner $(2)/ports/$${corner}_model.log $(2)/ports/$${corner}_netlist.log \
+	    || exit 1; done > $(2)/$(1)_ports.txt
+	@cat $(2)/$(1)_ports.txt
+endef
+
+view-ports:
+	@test -s $(BUILD)/views/mlsd_SS.lib || { echo "view-ports: make views first"; exit 1; }
+	$(call view_ports,mlsd,$(BUILD)/views)
+	$(call view_ports,mlsd_eco,$(ECO_BUILD)/views)
+
+# The comparison must fail on a log that has lost a port.
+view-port-compare-negative:
+	@test -s $(BUILD)/views/ports/SS_model.log || { echo "view-port-compare-negative: make view-ports first"; exit 1; }
+	@mkdir -p $(OWN_DIR)/negative
+	grep -v '^port out_valid ' $(BUILD)/views/ports/SS_netlist.log > $(OWN_DIR)/negative/SS_netlist.log
+	@if $(PYTHON) scripts/view_port_compare.py SS $(BUILD)/views/ports/SS_model.log $(OWN_DIR)/negative/SS_netlist.log \
+	  > $(OWN_DIR)/negative/view_ports.log 2>&1; then echo "view_port_compare passed a log without a port"; exit 1; fi
+	@grep -q 'view_port_compare FAIL: the logs differ in ports: out_valid' $(OWN_DIR)/negative/view_ports.log
+	@echo "view_port_compare fails on a log that has lost a port, as it must"
 
 views: private VIEWS_NAME := mlsd
 views: private VIEWS_FINAL := $(BUILD)/final

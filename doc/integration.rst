@@ -357,11 +357,16 @@ latest register clock 9 ps earlier, so a chip tree balanced to release
 1.0 is balanced again. The chip balances its tree against the revision
 that it uses.
 
-The views have been read back into a chip-level timing run only by a
-scratch probe (runs/views-03): the Liberty view loads and times every
-port register of a wrapper. Its comparison with the netlist and SPEF read
-in flat does not measure the model's error, because the flat run loses
-the block's clk port net's parasitics.
+``make view-ports`` times every in_* and out_* bit of both revisions
+twice, as the Liberty view and as the netlist with the SPEF, under the
+same port constraints, and prints the differences (runs/views-03). The
+inputs' setup and hold arcs reproduce the netlist exactly and the
+outputs' setup within 0.6 ps, but the outputs' hold is optimistic: each
+out_* pin has one clock-to-output arc with no separate minimum, so the
+view gives a clock-to-output for hold 15 to 18 ps later than the netlist
+at SS and 7 to 10 ps later at FF. A chip that times hold at the out_*
+pins from the views keeps 10 ps of margin there at FF (18 ps at SS), or
+times those paths from the netlist and SPEF.
 
 The kit's extraction rules have a single RC corner, so the block has one
 extraction for all three corners. Sign-off, which extracts for itself, does

@@ -94,9 +94,10 @@ Open items
   buffers ahead of the root gates of engines 1, 7 and 8 left those
   branches 38 to 44 ps late. Without them the tree reads 31.4 ps on the
   estimate; that tree is not routed and not in this release.
-- The views were read back into a chip-level timing run only by a
-  scratch probe (runs/views-03); the model's error against a flat
-  reference was not measured.
+- The Liberty views' output hold is optimistic by up to 17.9 ps at SS and
+  9.9 ps at FF against the netlist and SPEF (a single clock-to-output arc
+  for each out_* pin); measured after the release by ``make view-ports``
+  (runs/views-03), and the integration notes give the margin to keep.
 - ECO round 2 writes its list of changed nets before
   ``global_route -end_incremental``, which took up the wires of three more
   nets; the router routed them, but the list and the round's report

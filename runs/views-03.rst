@@ -45,36 +45,46 @@ setup and hold windows within 15 ps of before. An integrator who
 balanced a chip-level tree to release 1.0's views must read these
 again.
 
-Read-back probe (scratch, not committed)
----------------------------------------
+Liberty view against netlist and parasitics
+-------------------------------------------
 
-A scratch OpenSTA script read the base's views back into a chip-level
-timing run: a wrapper with one register on each in_* and out_* bit (66
-and 82), clocked from the wrapper's clk port with no tree, and the
-block once as its Liberty view (model) and once as its netlist with the
-hand-off SPEF read by ``read_spef -path u_block`` (flat), with the
-block's clocks, uncertainty and derates. Both loaded and timed every
-wrapper register. Worst slack in ps::
+``make view-ports`` (scripts/view_port_timing.tcl and
+scripts/view_port_compare.py, new after release 1.1) was run from the
+head's clone on these views, pointed at the release 1.1 build folder
+(``BUILD`` and ``ECO_BUILD`` on make's command line), at 10:30 to 10:42
+UTC, exit status 0. It times every in_* and out_* bit of each revision
+twice with OpenSTA, once as the Liberty view wired to a top of the same
+ports and once as the netlist with the SPEF, under the same port
+constraints (clocks ideal at the ports and propagated inside, input and
+output delays of 0, 4 fF on the outputs, no derate, no uncertainty), and
+compares the worst slack of each bit (model less netlist, so positive
+where the view is optimistic)::
 
-    corner  figure          model    flat
-    SS      input setup    1017.5   987.8
-    SS      input hold     -157.3  -166.0
-    SS      output setup    423.7   455.8
-    SS      output hold     373.8   332.1
-    FF      input setup    1037.8  1016.9
-    FF      input hold     -135.3  -139.9
-    FF      output setup    643.2   672.2
-    FF      output hold     220.4   188.8
+    mlsd   ports      check   worst, model  worst, netlist   model - netlist, min to max (mean)
+    SS     in_* (66)  setup         1105.0          1105.0                     0.0 to 0.0 (0.0)
+    SS     in_* (66)  hold          -197.6          -197.6                     0.0 to 0.0 (0.0)
+    SS     out_* (82) setup          487.1           486.7                     0.2 to 0.6 (0.4)
+    SS     out_* (82) hold           413.3           398.0                  14.8 to 17.9 (16.4)
+    FF     in_* (66)  setup         1098.8          1098.8                     0.0 to 0.0 (0.0)
+    FF     in_* (66)  hold          -153.1          -153.1                     0.0 to 0.0 (0.0)
+    FF     out_* (82) setup          693.3           692.8                     0.2 to 0.6 (0.4)
+    FF     out_* (82) hold           250.8           243.3                     7.4 to 9.9 (8.6)
 
-The input hold misses are the block's clock insertion (216 to 372 ps at
-SS) against a wrapper with no tree: a chip's tree must give the block's
-inputs that latency, as doc/integration.rst says. The two forms part by
-up to 42 ps, and not as a reference can be trusted: in the flat run the
-block's clk port net has no wire capacitance (``report_net u_block/clk``:
-0.00), since the hand-off SPEF's port nets are lost where they merge
-with the wrapper's nets, and the clock reaches the first buffer with no
-wire delay. That makes the flat run's block clock early, which fits
-every sign above (output setup better, output hold and input setup
-worse). The probe therefore shows that both views load and time, but it
-does not measure the model's error; that needs a flat reference with the
-port nets' parasitics, which was not built.
+    mlsd_eco (941 ps): the same differences to 0.1 ps (out_* hold 14.9 to
+    17.9 ps at SS, 7.4 to 9.9 ps at FF)
+
+The inputs' arcs reproduce the netlist exactly, and the outputs' setup
+within 0.6 ps. The outputs' hold is optimistic by 15 to 18 ps at SS and
+7 to 10 ps at FF: each out_* pin has a single clock-to-output arc
+(one ``cell_rise`` and one ``cell_fall`` table, no separate minimum), so
+a chip reading the view takes the late clock-to-output for hold as well.
+A chip that times hold at the out_* pins from the Liberty views needs
+10 ps of margin at FF (18 ps at SS), or reads the netlist and SPEF for
+those paths. ``make view-port-compare-negative`` was seen failing the
+comparison on a netlist log with one port line removed.
+
+An earlier scratch probe put the block inside a chip-level wrapper with
+registers on the ports and read the netlist in with ``read_spef -path``;
+that form lost the parasitics of the block's port nets (``report_net
+u_block/clk``: wire capacitance 0.00) and its figures parted from the
+view's by up to 42 ps for that reason, so it is not used.

@@ -135,6 +135,7 @@ pytest, GNU make, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
     make bumps        # the IR check's bump feed points, from the power grid
     make eco          # the ECO revision's three rounds, final database and GDS
     make views        # hand-off views of both revisions: GDS, LEF, Liberty by corner, netlist, SPEF, SDC
+    make view-ports   # each revision's Liberty view against its netlist and SPEF, port by port, SS and FF
     make signoff      # rebuilds to GDS, then signoff and the own checks
     make ci           # the test command
 
@@ -222,10 +223,11 @@ The rows of signoff/pending, and what else is open, in short:
   (6 paths at 30 ps or more, from 594), and trimming the gates with
   faster buffers then 29.3 ps (no path at 30 ps; cts-07). Neither tree
   is in release 1.1; the cts-07 tree is not routed.
-- The views have been read back into a chip-level timing run only by a
-  scratch probe (runs/views-03). The Liberty view loads and times, but
-  its error was not measured, because the flat reference lost the
-  block's clk port net's parasitics.
+- The Liberty views' output hold is optimistic by up to 17.9 ps at SS
+  and 9.9 ps at FF against the netlist with its parasitics, since each
+  out_* pin has a single clock-to-output arc; inputs agree exactly and
+  output setup within 0.6 ps (`make view-ports`, runs/views-03). The
+  integration notes give the margin a chip keeps.
 - In release 1.1, ECO round 2 wrote its list of changed nets before its
   incremental global route ended, and that route took up the wires of
   three more nets; the detailed router routed them, but the list and the

@@ -283,11 +283,9 @@ foreach bank $banks {
   }
 }
 puts $report "\nroot gates against the ungated registers' median arrival ([format %.1f $ungated_median] ps)"
-puts $report [format "%-32s %8s %10s %8s %6s %6s %10s" gate builder lag_ps buffers trim swaps after_ps]
+puts $report [format "%-32s %10s %8s %10s" gate lag_ps buffers after_ps]
 dict for {name entry} $gate_report {
-  lassign $entry lag count after
-  puts $report [format "%-32s %8d %10.1f %8d %6d %6d %10.1f" $name [dict get $builder_chains $name] $lag $count \
-    {*}[dict get $trim_report $name] $after]
+  puts $report [format "%-32s %10.1f %8d %10.1f" $name {*}$entry]
 }
 puts $report "\nworst hold slack at bank input pins (all corners): [format %.1f $bank_hold] ps"
 report_clock_skew

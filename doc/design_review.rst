@@ -365,10 +365,14 @@ These findings changed the design or its flow.
        delay buffers ahead of the gates of engines 1, 7 and 8, leaving
        their branches 38 to 44 ps late, which delay buffers cannot mend.
        Taking each gate off those buffers before balancing gave 31.4 ps
-       on the estimate at the tree stage, and trimming the gates with
-       faster buffers in their chains 29.3 ps; neither is in release
-       1.1, and the trimmed tree is not routed. Open, in signoff/pending.
-     - runs/cts-03, runs/cts-04, runs/signoff-03, runs/cts-06, runs/cts-07 and
+       on the estimate at the tree stage, but 47.1 ps routed, with
+       every gated branch early, since the estimate misjudges the gated
+       branches' wires (route-06); that tree and the trim of cts-07 were
+       taken out again. Next: balance the branches on the routed
+       parasitics by Vt swaps of their clock cells. Open, in
+       signoff/pending.
+     - runs/cts-03, runs/cts-04, runs/signoff-03, runs/cts-06, runs/cts-07,
+       runs/route-06 and
        scripts/clock_tree_report.py
    * - D5
      - Shift-mode removal from ``rst_n`` to the clk reset synchronizer

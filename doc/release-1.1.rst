@@ -10,8 +10,9 @@ runs/signoff.csv and the pending list without the layout rows, under
 which that run found nothing. ``signoff run --release`` was run on both
 revisions at this commit, on the databases of that build
 (runs/release-1.1). The commits after it add records and documents
-only, until the clock-tree change of runs/cts-06, which is not part of
-release 1.1. ``make signoff`` was run again in the same build folder at
+only, but for ECO net lists written after the incremental global route
+and ``make view-ports``; the tree-stage changes tried after the release
+(runs/cts-06, cts-07, route-06) were taken out again. ``make signoff`` was run again in the same build folder at
 commit 1895ccf, rebuilt nothing, and read SIGNOFF PASS for both
 revisions (runs/signoff-11); ``make views`` then built the hand-off
 views of both (runs/views-03).
@@ -92,8 +93,8 @@ Open items
   signoff/pending with the three attempts on the tree of release 1.0
   (40.0 ps). Its cause (runs/cts-06): the tree builder's own delay
   buffers ahead of the root gates of engines 1, 7 and 8 left those
-  branches 38 to 44 ps late. Without them the tree reads 31.4 ps on the
-  estimate; that tree is not routed and not in this release.
+  branches 38 to 44 ps late. Without them the tree read 31.4 ps on the
+  estimate but 47.1 ps routed (route-06), so that change was not taken.
 - The Liberty views' output hold is optimistic by up to 17.9 ps at SS and
   9.9 ps at FF against the netlist and SPEF (a single clock-to-output arc
   for each out_* pin); measured after the release by ``make view-ports``

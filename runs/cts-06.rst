@@ -95,7 +95,9 @@ branch.
 
 The change went into flow/balance_gates.tcl and flow/cts.tcl (the
 report's builder column) at commit 436d146, after release 1.1, whose
-databases keep the tree of cts-05. ``make grt`` with the same flow files, in a
+databases keep the tree of cts-05. Routed (route-06), this tree read
+47.1 ps and -12.3 ps of setup, and it was taken out again at commit
+9469751. ``make grt`` with the same flow files, in a
 clone whose build folder held the release 1.1 build's stages up to scan,
 made the same tree as the trial (the figures above) in 985 s. Not done here: the tree was not routed in
 this run; the routed figure is a later record's.

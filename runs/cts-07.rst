@@ -60,4 +60,7 @@ ungated tree (input stage to a sample bank's write data). 29.3 ps is
 0.7 ps under the target on the estimate, and the estimate has read the
 routed figure within 0.7 ps (cts-06); the margin is too thin to call the
 target met before routing. The trim went into flow/balance_gates.tcl and
-flow/cts.tcl after release 1.1; it has not been routed.
+flow/cts.tcl after release 1.1 (commit 49f96f8); it was not routed, and
+it was taken out again with cts-06's change at commit 9469751, once
+route-06 showed that the tree stage's estimate does not hold for the
+gated branches.

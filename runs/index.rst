@@ -75,4 +75,5 @@ signoff-11  sign-off          +5.4 ps    0.0 ps     2.9    0         0     125,7
 views-03    hand-off views    --         --         --     --        --    --        release 1.1 views built
 cts-06      clock tree        -1.0 ps    -1.0 ps    13.0   --        --    129,937   skew cause; 31.4 ps est.
 cts-07      clock tree        -1.0 ps    -1.0 ps    13.3   --        --    129,861   gates trimmed; 29.3 ps est.
+route-06    routed repair     -12.3 ps   -12.3 ps   3.1    0         0     130,600   cts-06 tree: 47.1 ps routed, not taken
 =========== ================= ========== ========== ====== ========= ===== ========= ============================

@@ -34,15 +34,12 @@ built from those databases (runs/views-03). The own local-skew target
 is missed (56.2 ps against under 30 ps), and stands in signoff/pending;
 its cause has been found (runs/cts-06).
 
-The flow at the head of the repository differs from release 1.1 in two
-places, neither yet built through to sign-off: the tree stage takes each
-root clock gate off the tree builder's own delay buffers before
-balancing and trims the gates with faster buffers after it (runs/cts-06,
-cts-07: local skew 29.3 ps on the estimate at the tree stage), and ECO
-rounds 2 and 3 write their list of nets to route after the incremental
-global route. `make` at the head
-therefore rebuilds from the clock tree on; release 1.1's databases are
-those of commit cb721eb.
+The flow at the head of the repository differs from release 1.1 only in
+ECO rounds 2 and 3, which now write their list of nets to route after
+the incremental global route (the list and the round's report, not the
+database), and in `make view-ports`. Two changes to the tree stage were
+tried after the release and taken out again (runs/cts-06, cts-07,
+route-06).
 
 Release 1.0 (commit 5f2120f, doc/release-1.0.rst) left both revisions
 SIGNOFF OPEN on router-rule markers, and in the ECO on M4 spacing errors
@@ -220,9 +217,11 @@ The rows of signoff/pending, and what else is open, in short:
   engines 1, 7 and 8, whose branches then came 38 to 44 ps late, and the
   flow's balancing can only delay a branch. Taking the gates off those
   chains before balancing gave 31.4 ps on the estimate at the tree stage
-  (6 paths at 30 ps or more, from 594), and trimming the gates with
-  faster buffers then 29.3 ps (no path at 30 ps; cts-07). Neither tree
-  is in release 1.1; the cts-07 tree is not routed.
+  but 47.1 ps routed, with setup at -12.3 ps (route-06): routed, every
+  gated branch comes 3 to 30 ps early, since the tree stage's estimate
+  misjudges their wires. That change was taken out again; the next
+  attempt balances the branches on the routed parasitics by Vt swaps of
+  their clock cells.
 - The Liberty views' output hold is optimistic by up to 17.9 ps at SS
   and 9.9 ps at FF against the netlist with its parasitics, since each
   out_* pin has a single clock-to-output arc; inputs agree exactly and

@@ -114,34 +114,84 @@ $(BUILD)/route.hash: $(BUILD)/grt.odb FORCE
 $(BUILD)/route.odb: $(BUILD)/route.hash
 	$(call run,drt,$(OPENROAD) flow/drt.tcl)
 
+# Clock pins at TT: register clock pins over the target move to a nearer
+# leaf of their gated clock, the changed nets are routed by the detailed
+# router on the whole database (flow/clock_pins.tcl, flow/eco_route.tcl),
+# and the stage fails if any register clock pin is left over the 60 ps TT
+# limit. With no pin over the target the routed database goes on unchanged.
+clock: $(BUILD)/clock.odb
+
+CLOCK_ROUTING := flow/clock_pins.tcl flow/eco_route.tcl flow/extract.tcl scripts/eco_wires.py scripts/layout_db.py
+
+$(BUILD)/clock.hash: $(BUILD)/route.odb FORCE
+	$(call stamp,$(BUILD)/route.odb $(CONFIG) flow/corners.tcl $(CLOCK_ROUTING) constraints/mlsd_func.sdc)
+
+$(BUILD)/clock.odb: $(BUILD)/clock.hash
+	@rm -f $(BUILD)/clock_placed.odb $(BUILD)/clock_routed.odb $(BUILD)/clock_placed_nets.txt $(BUILD)/clock_placed_moves.txt
+	$(call run,clock_extract,env MLSD_EXTRACT_DB=$(BUILD)/route.odb MLSD_EXTRACT_SPEF=$(BUILD)/route.spef $(OPENROAD) flow/extract.tcl)
+	$(call run,clock_mend,env MLSD_CLOCK_STEP=mend MLSD_CLOCK_INPUT=$(BUILD)/route.odb MLSD_CLOCK_SPEF=$(BUILD)/route.spef \
+	  MLSD_CLOCK_OUTPUT=$(BUILD)/clock_placed.odb $(OPENROAD) flow/clock_pins.tcl)
+	@moves=$$(cat $(BUILD)/clock_placed_moves.txt); \
+	if [ "$$moves" = 0 ]; then \
+	  echo "clock: no register clock pin over the target; the routed database goes on unchanged"; \
+	  cp $(BUILD)/route.odb $(BUILD)/clock_routed.odb; cp $(BUILD)/route.spef $(BUILD)/clock.spef; \
+	else $(MAKE) --no-print-directory clock-route; fi
+	$(call run,clock_check,env MLSD_CLOCK_STEP=check MLSD_CLOCK_INPUT=$(BUILD)/clock_routed.odb MLSD_CLOCK_SPEF=$(BUILD)/clock.spef \
+	  MLSD_CLOCK_OUTPUT=$(BUILD)/clock_check.txt $(OPENROAD) flow/clock_pins.tcl)
+	mv $(BUILD)/clock_routed.odb $@
+
+# The moved pins' nets routed against every other wire, the wires compared
+# with the routed database, and parasitics extracted
+.PHONY: clock clock-route clock-pins-negative
+clock-route:
+	$(call run,clock_route,env MLSD_ROUTE_INPUT=$(BUILD)/clock_placed.odb MLSD_ROUTE_OUTPUT=$(BUILD)/clock_routed.odb \
+	  MLSD_ROUTE_THREADS=$(ECO_ROUTE_THREADS) openroad -no_init -threads $(ECO_ROUTE_THREADS) -exit flow/eco_route.tcl)
+	$(call run,clock_wires,$(OWN_PYTHON) scripts/eco_wires.py --neighbours-may-move $(BUILD)/route.odb $(BUILD)/clock_routed.odb $(BUILD)/clock_placed_nets.txt)
+	$(call run,clock_routed_extract,env MLSD_EXTRACT_DB=$(BUILD)/clock_routed.odb MLSD_EXTRACT_SPEF=$(BUILD)/clock.spef $(OPENROAD) flow/extract.tcl)
+
+# The check must fail on a routed database whose leaf clock buffer with the
+# most sinks is swapped to the weakest buffer.
+clock-pins-negative: $(BUILD)/clock.odb
+	@mkdir -p $(OWN_DIR)/negative/clock
+	@printf '%s\n' 'read_db $(BUILD)/clock.odb' 'set most 0' \
+	  'foreach inst [[ord::get_db_block] getInsts] { if {![string match BUF* [[$$inst getMaster] getName]]} { continue }; set net [[$$inst findITerm Y] getNet]; if {$$net ne "NULL" && [$$net getSigType] eq "CLOCK" && [llength [$$net getITerms]] > $$most} { set most [llength [$$net getITerms]]; set slowest $$inst } }' \
+	  '$$slowest swapMaster [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L]' \
+	  'write_db $(OWN_DIR)/negative/clock/clock_bad.odb' > $(OWN_DIR)/negative/clock/clock_bad.tcl
+	$(OPENROAD) $(OWN_DIR)/negative/clock/clock_bad.tcl > $(OWN_DIR)/negative/clock/clock_bad.log 2>&1
+	@if env MLSD_CLOCK_STEP=check MLSD_CLOCK_INPUT=$(OWN_DIR)/negative/clock/clock_bad.odb MLSD_CLOCK_SPEF=$(BUILD)/clock.spef \
+	  MLSD_CLOCK_OUTPUT=$(OWN_DIR)/negative/clock/clock_check.txt $(OPENROAD) flow/clock_pins.tcl > $(OWN_DIR)/negative/clock/check.log 2>&1; then \
+	  echo "the clock-pin check passed a database with a weak leaf clock buffer"; exit 1; fi
+	@grep -q 'clock_pins: [0-9]* register clock pins over 60 ps at TT' $(OWN_DIR)/negative/clock/check.log
+	@echo "the clock-pin check fails on register clock pins over the TT limit, as it must"
+
 # Repair on extracted parasitics: Vt swaps only, made on the routed
+# database after the clock-pin stage
 # database (faster cells for setup, slower ones on hold misses); the stage
 # fails on any routed slew or capacitance miss, and on hold misses that the
 # swaps leave.
 repair: $(BUILD)/repair.odb
 
-$(BUILD)/repair.hash: $(BUILD)/route.odb FORCE
-	$(call stamp,$(BUILD)/route.odb $(CONFIG) flow/corners.tcl flow/extract.tcl flow/repair.tcl flow/vt_swaps.tcl flow/apply_swaps.tcl constraints/mlsd_func.sdc)
+$(BUILD)/repair.hash: $(BUILD)/clock.odb FORCE
+	$(call stamp,$(BUILD)/clock.odb $(BUILD)/clock.spef $(CONFIG) flow/corners.tcl flow/repair.tcl flow/vt_swaps.tcl flow/apply_swaps.tcl constraints/mlsd_func.sdc)
 
 $(BUILD)/repair.odb: $(BUILD)/repair.hash
 	@rm -f $(BUILD)/repair_swaps.txt $(BUILD)/repair_misses.txt $(BUILD)/repair_misses_before.txt
-	$(call run,repair_extract,env MLSD_EXTRACT_DB=$(BUILD)/route.odb MLSD_EXTRACT_SPEF=$(BUILD)/route.spef $(OPENROAD) flow/extract.tcl)
-	$(call run,repair,env MLSD_REPAIR_SPEF=$(BUILD)/route.spef $(OPENROAD) flow/repair.tcl)
+	$(call run,repair,env MLSD_REPAIR_INPUT=$(BUILD)/clock.odb MLSD_REPAIR_SPEF=$(BUILD)/clock.spef $(OPENROAD) flow/repair.tcl)
 	$(call run,repair_swaps,env MLSD_SWAP_LIST=$(BUILD)/repair_swaps.txt MLSD_SWAP_OUTPUT=$@ \
-	  MLSD_SWAP_INPUT=$(BUILD)/route.odb $(OPENROAD) flow/apply_swaps.tcl)
+	  MLSD_SWAP_INPUT=$(BUILD)/clock.odb $(OPENROAD) flow/apply_swaps.tcl)
 
 # The routed repair must fail on a routed database with hold and slew
 # misses: the clock buffer with the most sinks swapped to the weakest
 # buffer delays its registers' clock and slows its net's edges.
 repair-misses-negative: $(BUILD)/repair.odb
 	@mkdir -p $(OWN_DIR)/negative/repair
-	@printf '%s\n' 'read_db $(BUILD)/route.odb' 'set most 0' \
+	@printf '%s\n' 'read_db $(BUILD)/clock.odb' 'set most 0' \
 	  'foreach inst [[ord::get_db_block] getInsts] { if {![string match BUF* [[$$inst getMaster] getName]]} { continue }; set net [[$$inst findITerm Y] getNet]; if {$$net ne "NULL" && [$$net getSigType] eq "CLOCK" && [llength [$$net getITerms]] > $$most} { set most [llength [$$net getITerms]]; set slowest $$inst } }' \
 	  '$$slowest swapMaster [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L]' \
 	  'write_db $(OWN_DIR)/negative/repair/route_bad.odb' > $(OWN_DIR)/negative/repair/route_bad.tcl
 	$(OPENROAD) $(OWN_DIR)/negative/repair/route_bad.tcl > $(OWN_DIR)/negative/repair/route_bad.log 2>&1
 	@if env MLSD_REPAIR_INPUT=$(OWN_DIR)/negative/repair/route_bad.odb MLSD_REPAIR_OUTPUT=$(OWN_DIR)/negative/repair \
-	  MLSD_REPAIR_SPEF=$(BUILD)/route.spef $(OPENROAD) flow/repair.tcl > $(OWN_DIR)/negative/repair/repair.log 2>&1; then \
+	  MLSD_REPAIR_SPEF=$(BUILD)/clock.spef $(OPENROAD) flow/repair.tcl > $(OWN_DIR)/negative/repair/repair.log 2>&1; then \
 	  echo "the routed repair passed a database with a weak clock buffer"; exit 1; fi
 	@grep -q 'repair: [0-9]* hold, slew or capacitance misses on the routed parasitics after the Vt swaps' $(OWN_DIR)/negative/repair/repair.log
 	@echo "the routed repair fails on routed hold and slew misses, as it must"
@@ -359,7 +409,7 @@ idle-power: $(FINAL).odb
 	$(PYTHON) scripts/idle_power.py --database $< --netlist $(FINAL).v --spef $(FINAL).spef \
 	  --work $(OWN_DIR)/power | tee $(OWN_DIR)/idle_power.log
 
-own-checks-negative: repair-misses-negative slvt-share-negative region-utilization-negative clock-tree-report-negative idle-power-negative eco-count-negative eco-root-gates-negative route-check-negative
+own-checks-negative: repair-misses-negative clock-pins-negative slvt-share-negative region-utilization-negative clock-tree-report-negative idle-power-negative eco-count-negative eco-root-gates-negative route-check-negative
 
 # The wire check of the ECO rounds (scripts/eco_wires.py) on a copy whose
 # first routed signal net has lost its wires and that lists no net as

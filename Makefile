@@ -149,24 +149,30 @@ clock-route:
 	$(call run,clock_wires,$(OWN_PYTHON) scripts/eco_wires.py --neighbours-may-move $(BUILD)/route.odb $(BUILD)/clock_routed.odb $(BUILD)/clock_placed_nets.txt)
 	$(call run,clock_routed_extract,env MLSD_EXTRACT_DB=$(BUILD)/clock_routed.odb MLSD_EXTRACT_SPEF=$(BUILD)/clock.spef $(OPENROAD) flow/extract.tcl)
 
+# weak_clock_buffer IN OUT: OUT is the routed database IN with the clock
+# buffer that has the most sinks swapped to the weakest buffer, which
+# delays its registers' clock and slows its net's edges
+define weak_clock_buffer
+	@mkdir -p $(dir $(2))
+	@printf '%s\n' 'read_db $(1)' 'set most 0' \
+	  'foreach inst [[ord::get_db_block] getInsts] { if {![string match BUF* [[$$inst getMaster] getName]]} { continue }; set net [[$$inst findITerm Y] getNet]; if {$$net ne "NULL" && [$$net getSigType] eq "CLOCK" && [llength [$$net getITerms]] > $$most} { set most [llength [$$net getITerms]]; set slowest $$inst } }' \
+	  '$$slowest swapMaster [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L]' \
+	  'write_db $(2)' > $(basename $(2)).tcl
+	$(OPENROAD) $(basename $(2)).tcl > $(basename $(2)).log 2>&1
+endef
+
 # The check must fail on a routed database whose leaf clock buffer with the
 # most sinks is swapped to the weakest buffer.
 clock-pins-negative: $(BUILD)/clock.odb
-	@mkdir -p $(OWN_DIR)/negative/clock
-	@printf '%s\n' 'read_db $(BUILD)/clock.odb' 'set most 0' \
-	  'foreach inst [[ord::get_db_block] getInsts] { if {![string match BUF* [[$$inst getMaster] getName]]} { continue }; set net [[$$inst findITerm Y] getNet]; if {$$net ne "NULL" && [$$net getSigType] eq "CLOCK" && [llength [$$net getITerms]] > $$most} { set most [llength [$$net getITerms]]; set slowest $$inst } }' \
-	  '$$slowest swapMaster [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L]' \
-	  'write_db $(OWN_DIR)/negative/clock/clock_bad.odb' > $(OWN_DIR)/negative/clock/clock_bad.tcl
-	$(OPENROAD) $(OWN_DIR)/negative/clock/clock_bad.tcl > $(OWN_DIR)/negative/clock/clock_bad.log 2>&1
+	$(call weak_clock_buffer,$(BUILD)/clock.odb,$(OWN_DIR)/negative/clock/clock_bad.odb)
 	@if env MLSD_CLOCK_STEP=check MLSD_CLOCK_INPUT=$(OWN_DIR)/negative/clock/clock_bad.odb MLSD_CLOCK_SPEF=$(BUILD)/clock.spef \
 	  MLSD_CLOCK_OUTPUT=$(OWN_DIR)/negative/clock/clock_check.txt $(OPENROAD) flow/clock_pins.tcl > $(OWN_DIR)/negative/clock/check.log 2>&1; then \
 	  echo "the clock-pin check passed a database with a weak leaf clock buffer"; exit 1; fi
 	@grep -q 'clock_pins: [0-9]* register clock pins over 60 ps at TT' $(OWN_DIR)/negative/clock/check.log
 	@echo "the clock-pin check fails on register clock pins over the TT limit, as it must"
 
-# Repair on extracted parasitics: Vt swaps only, made on the routed
-# database after the clock-pin stage
-# database (faster cells for setup, slower ones on hold misses); the stage
+# Repair on extracted parasitics: Vt swaps only, made on the database of
+# the clock-pin stage (faster cells for setup, slower ones on hold misses); the stage
 # fails on any routed slew or capacitance miss, and on hold misses that the
 # swaps leave.
 repair: $(BUILD)/repair.odb
@@ -184,12 +190,7 @@ $(BUILD)/repair.odb: $(BUILD)/repair.hash
 # misses: the clock buffer with the most sinks swapped to the weakest
 # buffer delays its registers' clock and slows its net's edges.
 repair-misses-negative: $(BUILD)/repair.odb
-	@mkdir -p $(OWN_DIR)/negative/repair
-	@printf '%s\n' 'read_db $(BUILD)/clock.odb' 'set most 0' \
-	  'foreach inst [[ord::get_db_block] getInsts] { if {![string match BUF* [[$$inst getMaster] getName]]} { continue }; set net [[$$inst findITerm Y] getNet]; if {$$net ne "NULL" && [$$net getSigType] eq "CLOCK" && [llength [$$net getITerms]] > $$most} { set most [llength [$$net getITerms]]; set slowest $$inst } }' \
-	  '$$slowest swapMaster [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L]' \
-	  'write_db $(OWN_DIR)/negative/repair/route_bad.odb' > $(OWN_DIR)/negative/repair/route_bad.tcl
-	$(OPENROAD) $(OWN_DIR)/negative/repair/route_bad.tcl > $(OWN_DIR)/negative/repair/route_bad.log 2>&1
+	$(call weak_clock_buffer,$(BUILD)/clock.odb,$(OWN_DIR)/negative/repair/route_bad.odb)
 	@if env MLSD_REPAIR_INPUT=$(OWN_DIR)/negative/repair/route_bad.odb MLSD_REPAIR_OUTPUT=$(OWN_DIR)/negative/repair \
 	  MLSD_REPAIR_SPEF=$(BUILD)/clock.spef $(OPENROAD) flow/repair.tcl > $(OWN_DIR)/negative/repair/repair.log 2>&1; then \
 	  echo "the routed repair passed a database with a weak clock buffer"; exit 1; fi

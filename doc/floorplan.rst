@@ -244,11 +244,18 @@ target                          value
 clk insertion delay             at most 400 ps at SS
 local skew                      under 30 ps
 SRAM clock lead                 about 80 ps at SS, about 50 ps at FF
+register clock-pin slew         at most 60 ps at TT (sign-off limit)
 =============================== ============================================
 
 Each 100 ps of insertion that a launch and a capture clock do not share
 costs up to 10 ps of setup slack with the 5% derates, so the root gates
 stay next to the root and the tree below them is kept balanced.
+
+The tree builder judges slew only against the Liberty and SDC limits, so it
+can leave a register on a leaf whose buffer is far away. After the detailed
+route, a register clock pin over 50 ps at TT is therefore moved to the
+nearest leaf of its own gated clock whose registers arrive at about the same
+time, and only the changed nets are routed again (flow/clock_pins.tcl).
 
 The SRAM clock pins are taken off the tree ahead of the flops beside them.
 The macro hold time is 50 ps and the hold uncertainty 8 ps, so a path from a

@@ -139,7 +139,7 @@ pytest, GNU make, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 
     make synth        # synthesis, build/mlsd/synth.v and the report by unit
     make place        # floorplan, power grid and placement
-    make final        # scan, clock tree, routing, routed repair, final database and GDS
+    make final        # scan, clock tree, routing, clock pins, routed repair, final database and GDS
     make bumps        # the IR check's bump feed points, from the power grid
     make eco          # the ECO revision's three rounds, final database and GDS
     make views        # hand-off views of both revisions: GDS, LEF, Liberty by corner, netlist, SPEF, SDC
@@ -161,8 +161,7 @@ simulation (tests/fourstate/run.sh), the SLVT share, utilization by region,
 clock insertion and local skew by clock, and idle standard-cell power
 against the sustained workload from the workload run's two windows. Each
 own check has a `-negative` make target that shows it failing on a bad
-input. No clock-pin slew script is needed, because the SDC does not limit
-clock-path slew. Beside the base's sign-off, `make signoff` builds the
+input. Beside the base's sign-off, `make signoff` builds the
 ECO revision and runs `signoff run signoff/mlsd_eco.toml` and the own
 checks on it, with the count of changed cells (scripts/eco_count.py) and
 the comparison of the eleven root clock gates with the base's
@@ -176,6 +175,20 @@ route takes about an hour and a half at up to 45.6 GB (eco-13, eco-14),
 and the two sign-offs take about an hour side by side, with their own
 checks after them (signoff-10). A full `make signoff` from an empty build
 folder is therefore longer than one working session.
+
+After the detailed route, the clock-pin stage (flow/clock_pins.tcl)
+reads the extracted parasitics at SS, TT and FF. The sign-off holds
+register clock pins to 60 ps of slew at TT, while the tree builder and
+the repairs before routing see only the Liberty and SDC limits (320 ps).
+A register clock pin over 50 ps at TT is moved to the leaf net of the
+same gated clock whose driver lies within 20 um and whose registers'
+mean SS arrival is nearest that of the pin's old neighbours, with
+0.2 ps counted per um of distance. Only the two changed nets are routed
+again, by flow/eco_route.tcl. The stage then fails if any register clock
+pin is over 60 ps at TT. With no pin over 50 ps the routed database goes
+on unchanged. `make clock-pins-negative` shows the stage's check failing
+on a routed database whose busiest leaf buffer is swapped for the
+weakest.
 
 The routed repair stage (flow/repair.tcl) makes Vt swaps only: a cell of
 another Vt has the same footprint and pins, so every wire stays, and the

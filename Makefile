@@ -115,19 +115,23 @@ $(BUILD)/route.odb: $(BUILD)/route.hash
 	$(call run,drt,$(OPENROAD) flow/drt.tcl)
 
 # Clock pins at TT: register clock pins over the target move to a nearer
-# leaf of their gated clock, the changed nets are routed by the detailed
-# router on the whole database (flow/clock_pins.tcl, flow/eco_route.tcl),
+# leaf of their gated clock (flow/clock_pins.tcl), the changed nets are
+# routed again in a strip of the die across its full width, every other
+# wire there held (flow/strip_route.py, flow/strip_route.tcl, runs/repair-06),
 # and the stage fails if any register clock pin is left over the 60 ps TT
 # limit. With no pin over the target the routed database goes on unchanged.
 clock: $(BUILD)/clock.odb
 
-CLOCK_ROUTING := flow/clock_pins.tcl flow/eco_route.tcl flow/extract.tcl scripts/eco_wires.py scripts/layout_db.py
+CLOCK_ROUTING := flow/clock_pins.tcl flow/strip_route.py flow/strip_route.tcl flow/extract.tcl scripts/splice_routes.py \
+  scripts/eco_wires.py scripts/layout_db.py scripts/hold_nets.py
+CLOCK_ROUTE_THREADS := 8
 
 $(BUILD)/clock.hash: $(BUILD)/route.odb FORCE
 	$(call stamp,$(BUILD)/route.odb $(CONFIG) flow/corners.tcl $(CLOCK_ROUTING) constraints/mlsd_func.sdc)
 
 $(BUILD)/clock.odb: $(BUILD)/clock.hash
-	@rm -f $(BUILD)/clock_placed.odb $(BUILD)/clock_routed.odb $(BUILD)/clock_placed_nets.txt $(BUILD)/clock_placed_moves.txt
+	@rm -f $(BUILD)/clock_placed.odb $(BUILD)/clock_routed.odb $(BUILD)/clock_placed_nets.txt $(BUILD)/clock_placed_moves.txt \
+	  $(BUILD)/clock_strip.def $(BUILD)/clock_strip_routed.def
 	$(call run,clock_extract,env MLSD_EXTRACT_DB=$(BUILD)/route.odb MLSD_EXTRACT_SPEF=$(BUILD)/route.spef $(OPENROAD) flow/extract.tcl)
 	$(call run,clock_mend,env MLSD_CLOCK_STEP=mend MLSD_CLOCK_INPUT=$(BUILD)/route.odb MLSD_CLOCK_SPEF=$(BUILD)/route.spef \
 	  MLSD_CLOCK_OUTPUT=$(BUILD)/clock_placed.odb $(OPENROAD) flow/clock_pins.tcl)
@@ -140,13 +144,20 @@ $(BUILD)/clock.odb: $(BUILD)/clock.hash
 	  MLSD_CLOCK_OUTPUT=$(BUILD)/clock_check.txt $(OPENROAD) flow/clock_pins.tcl)
 	mv $(BUILD)/clock_routed.odb $@
 
-# The moved pins' nets routed against every other wire, the wires compared
-# with the routed database, and parasitics extracted
+# The moved pins' nets routed in a strip, copied into the database, the
+# wires compared with the routed database (every other net must keep its
+# wires), and parasitics extracted. The detailed router on the whole
+# database (flow/eco_route.tcl) stopped twice on DRT-1231 at pins far from
+# these nets, after about an hour each (runs/route-08).
 .PHONY: clock clock-route clock-pins-negative
 clock-route:
-	$(call run,clock_route,env MLSD_ROUTE_INPUT=$(BUILD)/clock_placed.odb MLSD_ROUTE_OUTPUT=$(BUILD)/clock_routed.odb \
-	  MLSD_ROUTE_THREADS=$(ECO_ROUTE_THREADS) openroad -no_init -threads $(ECO_ROUTE_THREADS) -exit flow/eco_route.tcl)
-	$(call run,clock_wires,$(OWN_PYTHON) scripts/eco_wires.py --neighbours-may-move $(BUILD)/route.odb $(BUILD)/clock_routed.odb $(BUILD)/clock_placed_nets.txt)
+	$(call run,clock_strip,$(OWN_PYTHON) flow/strip_route.py $(BUILD)/clock_placed.odb $(BUILD)/clock_placed_nets.txt \
+	  $(BUILD)/clock_strip.def --margin 2)
+	$(call run,clock_route,env MLSD_STRIP_DEF=$(BUILD)/clock_strip.def MLSD_STRIP_OUTPUT=$(BUILD)/clock_strip_routed.def \
+	  MLSD_STRIP_THREADS=$(CLOCK_ROUTE_THREADS) openroad -no_init -threads $(CLOCK_ROUTE_THREADS) -exit flow/strip_route.tcl)
+	$(call run,clock_splice,$(OWN_PYTHON) scripts/splice_routes.py $(BUILD)/clock_placed.odb $(BUILD)/clock_placed_nets.txt \
+	  $(BUILD)/clock_strip_routed.def $(BUILD)/clock_routed.odb)
+	$(call run,clock_wires,$(OWN_PYTHON) scripts/eco_wires.py $(BUILD)/route.odb $(BUILD)/clock_routed.odb $(BUILD)/clock_placed_nets.txt)
 	$(call run,clock_routed_extract,env MLSD_EXTRACT_DB=$(BUILD)/clock_routed.odb MLSD_EXTRACT_SPEF=$(BUILD)/clock.spef $(OPENROAD) flow/extract.tcl)
 
 # weak_clock_buffer IN OUT: OUT is the routed database IN with the clock

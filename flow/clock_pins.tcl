@@ -13,10 +13,11 @@
 #                          the same gated clock, picked by its registers'
 #                          arrival against that of the pin's old neighbours
 #                          and by distance. The changed nets lose their
-#                          wires and keep global routes as guides for
-#                          flow/eco_route.tcl. It writes the number of
-#                          moved pins to OUTPUT_moves.txt; with none, the
-#                          database is written unchanged.
+#                          wires, for the strip router (flow/strip_route.py,
+#                          flow/strip_route.tcl). It writes the number of
+#                          moved pins to OUTPUT_moves.txt and the changed
+#                          nets to OUTPUT_nets.txt; with none, the database
+#                          is written unchanged.
 #   MLSD_CLOCK_STEP=check  fails if any register clock pin is over 60 ps.
 #
 # A register clock pin is an input pin on a clock net whose cell is neither
@@ -198,10 +199,6 @@ foreach net [$block getNets] {
   }
 }
 
-set_routing_layers -signal $signal_layers -clock $clock_layers
-# The global router must be in incremental mode before any change.
-global_route -start_incremental
-
 set moves {}
 set changed_nets [dict create]
 foreach row $pins {
@@ -268,7 +265,7 @@ if {[llength $moves] > 0} {
   }
   lappend lines "" "(tt_slew: before the move; um: pin to the new leaf's driver; meant_ps: mean SS arrival of the" \
     "pin's old neighbours; leaf_ps: mean SS arrival of the new leaf's registers; arr_ps: the pin's SS arrival before)"
-  # The changed nets lose their wires; the incremental route keeps guides
+  # The changed nets lose their wires, to be routed again in a strip
   set route_nets {}
   foreach net [dict values $changed_nets] {
     if {[$net getWire] ne "NULL"} {
@@ -276,21 +273,9 @@ if {[llength $moves] > 0} {
     }
     lappend route_nets [$net getName]
   }
-  global_route -end_incremental
-  # The incremental route can take up the wires of a net beside the changed
-  # ones (runs/eco-13); the detailed router routes those too, so they are
-  # listed as well.
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
-        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getName] ni $route_nets} {
-      lappend route_nets [$net getName]
-    }
-  }
   set out [open [file rootname $output]_nets.txt w]
   puts $out [join $route_nets \n]
   close $out
-} else {
-  global_route -end_incremental
 }
 write_db $output
 set out [open [file rootname $output]_moves.txt w]

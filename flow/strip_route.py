@@ -2,8 +2,8 @@
 
 Run as: openroad -python -no_init -exit flow/strip_route.py DB NETS DEF [--margin UM]
 
-This is the method of runs/repair-06, a probe that is not yet a make
-stage. The router's first iterations walk the whole die whenever ordinary
+This is the method of runs/repair-06; the clock-pin stage of the Makefile
+routes its changed nets with it. The router's first iterations walk the whole die whenever ordinary
 nets with wires are present, so its memory follows the area it covers
 (runs/repair-05 and repair-06). The DEF written here therefore has a die
 of its own: a strip across the block's full width, from MARGIN below to

@@ -1,5 +1,6 @@
 # Route the nets without wires in a strip DEF from flow/strip_route.py
-# (runs/repair-06; not yet a make stage). Every other net there is FIXED.
+# (the method of runs/repair-06; the router of the clock-pin stage). Every
+# other net there is FIXED.
 #   MLSD_STRIP_DEF     input DEF
 #   MLSD_STRIP_OUTPUT  routed DEF; its violations go to OUTPUT.rpt
 #   MLSD_STRIP_THREADS threads (default 4)

@@ -79,4 +79,5 @@ route-06    routed repair     -12.3 ps   -12.3 ps   3.1    0         0     130,6
 rtl-02      bench, rtl check  --         --         --     --        --    113,917   two pclk-reset faults mended
 route-07    routed repair     +5.2 ps    0.0 ps     10.6   0         0     129,620   1.2 base: met by 100 swaps
 signoff-12  sign-off          +5.2 ps    0.0 ps     10.6   0         0     129,620   1.2 base FAIL: 1 clock pin slew
+route-08    routed repair     +5.2 ps    0.0 ps     8.8    0         0     129,620   1 clock pin moved, strip-routed
 =========== ================= ========== ========== ====== ========= ===== ========= ============================

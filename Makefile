@@ -123,7 +123,7 @@ $(BUILD)/route.odb: $(BUILD)/route.hash
 clock: $(BUILD)/clock.odb
 
 CLOCK_ROUTING := flow/clock_pins.tcl flow/strip_route.py flow/strip_route.tcl flow/extract.tcl scripts/splice_routes.py \
-  scripts/eco_wires.py scripts/layout_db.py scripts/hold_nets.py
+  flow/clock_markers.tcl scripts/new_markers.py scripts/eco_wires.py scripts/layout_db.py scripts/hold_nets.py
 CLOCK_ROUTE_THREADS := 8
 
 $(BUILD)/clock.hash: $(BUILD)/route.odb FORCE
@@ -131,7 +131,7 @@ $(BUILD)/clock.hash: $(BUILD)/route.odb FORCE
 
 $(BUILD)/clock.odb: $(BUILD)/clock.hash
 	@rm -f $(BUILD)/clock_placed.odb $(BUILD)/clock_routed.odb $(BUILD)/clock_placed_nets.txt $(BUILD)/clock_placed_moves.txt \
-	  $(BUILD)/clock_strip.def $(BUILD)/clock_strip_routed.def
+	  $(BUILD)/clock_strip.def $(BUILD)/clock_strip_routed.def $(BUILD)/clock_nets.txt $(BUILD)/clock_release.txt
 	$(call run,clock_extract,env MLSD_EXTRACT_DB=$(BUILD)/route.odb MLSD_EXTRACT_SPEF=$(BUILD)/route.spef $(OPENROAD) flow/extract.tcl)
 	$(call run,clock_mend,env MLSD_CLOCK_STEP=mend MLSD_CLOCK_INPUT=$(BUILD)/route.odb MLSD_CLOCK_SPEF=$(BUILD)/route.spef \
 	  MLSD_CLOCK_OUTPUT=$(BUILD)/clock_placed.odb $(OPENROAD) flow/clock_pins.tcl)
@@ -144,21 +144,62 @@ $(BUILD)/clock.odb: $(BUILD)/clock.hash
 	  MLSD_CLOCK_OUTPUT=$(BUILD)/clock_check.txt $(OPENROAD) flow/clock_pins.tcl)
 	mv $(BUILD)/clock_routed.odb $@
 
-# The moved pins' nets routed in a strip, copied into the database, the
-# wires compared with the routed database (every other net must keep its
-# wires), and parasitics extracted. The detailed router on the whole
-# database (flow/eco_route.tcl) stopped twice on DRT-1231 at pins far from
-# these nets, after about an hour each (runs/route-08).
-.PHONY: clock clock-route clock-pins-negative
+# The moved pins' nets routed in a strip, copied into the database, and
+# the router's own rule check run around them before and after
+# (flow/clock_markers.tcl): a new marker's other net is routed again with
+# them in the next pass, up to three passes. Then the wires are compared
+# with the routed database (every net not listed must keep its wires) and
+# parasitics extracted. The detailed router on the whole database
+# (flow/eco_route.tcl) stopped twice on DRT-1231 at pins far from these
+# nets, after about an hour each (runs/route-08).
+.PHONY: clock clock-route clock-pins-negative new-markers-negative
+CLOCK_PASSES := 1 2 3
 clock-route:
-	$(call run,clock_strip,$(OWN_PYTHON) flow/strip_route.py $(BUILD)/clock_placed.odb $(BUILD)/clock_placed_nets.txt \
-	  $(BUILD)/clock_strip.def --margin 2)
-	$(call run,clock_route,env MLSD_STRIP_DEF=$(BUILD)/clock_strip.def MLSD_STRIP_OUTPUT=$(BUILD)/clock_strip_routed.def \
-	  MLSD_STRIP_THREADS=$(CLOCK_ROUTE_THREADS) openroad -no_init -threads $(CLOCK_ROUTE_THREADS) -exit flow/strip_route.tcl)
-	$(call run,clock_splice,$(OWN_PYTHON) scripts/splice_routes.py $(BUILD)/clock_placed.odb $(BUILD)/clock_placed_nets.txt \
-	  $(BUILD)/clock_strip_routed.def $(BUILD)/clock_routed.odb)
-	$(call run,clock_wires,$(OWN_PYTHON) scripts/eco_wires.py $(BUILD)/route.odb $(BUILD)/clock_routed.odb $(BUILD)/clock_placed_nets.txt)
+	@mkdir -p $(LOGS)
+	@cp $(BUILD)/clock_placed_nets.txt $(BUILD)/clock_nets.txt
+	@for pass in $(CLOCK_PASSES); do \
+	  echo "clock-route: pass $$pass, $$(wc -l < $(BUILD)/clock_nets.txt) nets"; \
+	  start=$$(date +%s); \
+	  $(OWN_PYTHON) flow/strip_route.py $(BUILD)/clock_placed.odb $(BUILD)/clock_nets.txt $(BUILD)/clock_strip.def --margin 2 \
+	    > $(LOGS)/clock_strip_$$pass.log 2>&1 || { tail -20 $(LOGS)/clock_strip_$$pass.log; exit 1; }; \
+	  env MLSD_STRIP_DEF=$(BUILD)/clock_strip.def MLSD_STRIP_OUTPUT=$(BUILD)/clock_strip_routed.def \
+	    MLSD_STRIP_THREADS=$(CLOCK_ROUTE_THREADS) openroad -no_init -threads $(CLOCK_ROUTE_THREADS) -exit flow/strip_route.tcl \
+	    > $(LOGS)/clock_route_$$pass.log 2>&1 || { tail -20 $(LOGS)/clock_route_$$pass.log; exit 1; }; \
+	  $(OWN_PYTHON) scripts/splice_routes.py $(BUILD)/clock_placed.odb $(BUILD)/clock_nets.txt $(BUILD)/clock_strip_routed.def \
+	    $(BUILD)/clock_routed.odb > $(LOGS)/clock_splice_$$pass.log 2>&1 || { tail -20 $(LOGS)/clock_splice_$$pass.log; exit 1; }; \
+	  env MLSD_MARK_STEP=after MLSD_MARK_DB=$(BUILD)/clock_routed.odb MLSD_MARK_NETS=$(BUILD)/clock_nets.txt \
+	    MLSD_MARK_OUTPUT=$(BUILD)/clock_markers_after.rpt $(OPENROAD) flow/clock_markers.tcl \
+	    > $(LOGS)/clock_markers_after_$$pass.log 2>&1 || { tail -20 $(LOGS)/clock_markers_after_$$pass.log; exit 1; }; \
+	  env MLSD_MARK_STEP=before MLSD_MARK_DB=$(BUILD)/route.odb MLSD_MARK_BOX=$(BUILD)/clock_markers_after.box \
+	    MLSD_MARK_OUTPUT=$(BUILD)/clock_markers_before.rpt $(OPENROAD) flow/clock_markers.tcl \
+	    > $(LOGS)/clock_markers_before_$$pass.log 2>&1 || { tail -20 $(LOGS)/clock_markers_before_$$pass.log; exit 1; }; \
+	  status=0; $(PYTHON) scripts/new_markers.py $(BUILD)/clock_markers_before.rpt $(BUILD)/clock_markers_after.rpt \
+	    $(BUILD)/clock_nets.txt --release $(BUILD)/clock_release.txt | tee $(LOGS)/clock_new_markers_$$pass.log || status=$$?; \
+	  echo "clock-route: pass $$pass took $$(( $$(date +%s) - start )) s"; \
+	  if [ $$status = 0 ]; then break; fi; \
+	  if [ $$status != 2 ] || [ $$pass = $(lastword $(CLOCK_PASSES)) ]; then \
+	    echo "clock-route: new router-rule markers remain after pass $$pass"; exit 1; fi; \
+	  cat $(BUILD)/clock_release.txt >> $(BUILD)/clock_nets.txt; \
+	done
+	$(call run,clock_wires,$(OWN_PYTHON) scripts/eco_wires.py $(BUILD)/route.odb $(BUILD)/clock_routed.odb $(BUILD)/clock_nets.txt)
 	$(call run,clock_routed_extract,env MLSD_EXTRACT_DB=$(BUILD)/clock_routed.odb MLSD_EXTRACT_SPEF=$(BUILD)/clock.spef $(OPENROAD) flow/extract.tcl)
+
+# The marker comparison must fail on a report with one marker more than
+# its own, and name the other net of that marker.
+new-markers-negative:
+	@mkdir -p $(OWN_DIR)/negative/markers
+	@printf '%s\n' 'violation type: Short' '	srcs: net:net_a net:net_b' '	bbox = (1.0000, 1.0000) - (1.0200, 1.0200) on Layer M3' \
+	  > $(OWN_DIR)/negative/markers/before.rpt
+	@cat $(OWN_DIR)/negative/markers/before.rpt > $(OWN_DIR)/negative/markers/after.rpt
+	@printf '%s\n' 'violation type: Corner Spacing' '	srcs: net:net_a net:net_c' '	bbox = (2.0000, 2.0000) - (2.0200, 2.0200) on Layer M3' \
+	  >> $(OWN_DIR)/negative/markers/after.rpt
+	@echo net_a > $(OWN_DIR)/negative/markers/nets.txt
+	@status=0; $(PYTHON) scripts/new_markers.py $(OWN_DIR)/negative/markers/before.rpt $(OWN_DIR)/negative/markers/after.rpt \
+	  $(OWN_DIR)/negative/markers/nets.txt --release $(OWN_DIR)/negative/markers/release.txt \
+	  > $(OWN_DIR)/negative/markers/new_markers.log 2>&1 || status=$$?; \
+	  if [ $$status != 2 ]; then echo "new_markers did not find the added marker (status $$status)"; exit 1; fi
+	@grep -qx net_c $(OWN_DIR)/negative/markers/release.txt
+	@echo "new_markers finds a marker that the route added and names its other net, as it must"
 
 # weak_clock_buffer IN OUT: OUT is the routed database IN with the clock
 # buffer that has the most sinks swapped to the weakest buffer, which
@@ -421,7 +462,7 @@ idle-power: $(FINAL).odb
 	$(PYTHON) scripts/idle_power.py --database $< --netlist $(FINAL).v --spef $(FINAL).spef \
 	  --work $(OWN_DIR)/power | tee $(OWN_DIR)/idle_power.log
 
-own-checks-negative: repair-misses-negative clock-pins-negative slvt-share-negative region-utilization-negative clock-tree-report-negative idle-power-negative eco-count-negative eco-root-gates-negative route-check-negative
+own-checks-negative: repair-misses-negative clock-pins-negative new-markers-negative slvt-share-negative region-utilization-negative clock-tree-report-negative idle-power-negative eco-count-negative eco-root-gates-negative route-check-negative
 
 # The wire check of the ECO rounds (scripts/eco_wires.py) on a copy whose
 # first routed signal net has lost its wires and that lists no net as

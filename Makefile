@@ -124,7 +124,7 @@ clock: $(BUILD)/clock.odb
 
 CLOCK_ROUTING := flow/clock_pins.tcl flow/strip_route.py flow/strip_route.tcl flow/extract.tcl scripts/splice_routes.py \
   flow/clock_markers.tcl scripts/new_markers.py scripts/eco_wires.py scripts/layout_db.py scripts/hold_nets.py
-CLOCK_ROUTE_THREADS := 8
+CLOCK_ROUTE_THREADS := 12
 
 $(BUILD)/clock.hash: $(BUILD)/route.odb FORCE
 	$(call stamp,$(BUILD)/route.odb $(CONFIG) flow/corners.tcl $(CLOCK_ROUTING) constraints/mlsd_func.sdc)

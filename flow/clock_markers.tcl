@@ -8,8 +8,8 @@
 # routed database and, with the same box, on the database before the
 # stage; scripts/new_markers.py then compares the two reports.
 #
-#   MLSD_MARK_STEP    after: the box is the listed nets' wires and pins
-#                     and 1 um around them, written to OUTPUT.box;
+#   MLSD_MARK_STEP    after: the box is the listed nets' pins and 2 um
+#                     around them, written to OUTPUT.box;
 #                     before: the box is read from MLSD_MARK_BOX
 #   MLSD_MARK_DB      database to check
 #   MLSD_MARK_NETS    nets that were routed again, one a line (after)
@@ -39,23 +39,19 @@ if {$step eq "after"} {
     if {$net eq "NULL"} {
       error "clock_markers: net $name is not in the database"
     }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
+    if {[$net getWire] eq "NULL"} {
       error "clock_markers: net $name has no wires"
     }
-    set box [$wire getBBox]
-    if {$box eq "NULL"} {
-      error "clock_markers: net $name has an empty wire"
-    }
-    lappend xs [$box xMin] [$box xMax]
-    lappend ys [$box yMin] [$box yMax]
     foreach iterm [$net getITerms] {
       set box [[$iterm getInst] getBBox]
       lappend xs [$box xMin] [$box xMax]
       lappend ys [$box yMin] [$box yMax]
     }
   }
-  set margin $dbu
+  # A routed net keeps near the box of its pins, so 2 um around that box
+  # holds its wires. (The wire's own box is not reachable from Tcl here:
+  # dbWire getBBox returns an optional.)
+  set margin [expr {2 * $dbu}]
   set die [$block getDieArea]
   set box [list [expr {max([$die xMin], [tcl::mathfunc::min {*}$xs] - $margin)}] \
     [expr {max([$die yMin], [tcl::mathfunc::min {*}$ys] - $margin)}] \

@@ -40,8 +40,18 @@ base ``mlsd``, 980 ps      built from an empty build folder and routed
                            violation
 ``signoff run`` on the     SIGNOFF FAIL on one clock pin's slew at TT (71.0 ps
 base (runs/signoff-12)     against at most 60 ps) on a leaf that the tree builder
-                           stretched over 120 um; every other check passes. Own
-                           checks pass but local skew (35.2 ps)
+                           stretched over 120 um; every other check passes
+clock-pin stage            the pin moved to a leaf of the same clock 3.2 um
+(runs/route-08)            away, its two nets routed again in a strip; worst
+                           register clock pin 22.8 ps at TT
+``signoff run`` on it      the slew met; SIGNOFF FAIL on one router-rule
+(runs/signoff-13)          marker between the new wire and a held neighbour
+clock-pin stage with the   a second strip pass routed the marker's other net
+marker check (route-08)    with the two; no new marker, worst register clock
+                           pin 22.8 ps at TT; setup +5.2 ps at SS, hold +8.8 ps
+                           at FF after 100 Vt swaps
+``signoff run`` on it      not recorded
+(signoff-14)
 ECO ``mlsd_eco``, 941 ps   not built
 views, ``make signoff``,   not run
 ``--release``

@@ -80,4 +80,5 @@ rtl-02      bench, rtl check  --         --         --     --        --    113,9
 route-07    routed repair     +5.2 ps    0.0 ps     10.6   0         0     129,620   1.2 base: met by 100 swaps
 signoff-12  sign-off          +5.2 ps    0.0 ps     10.6   0         0     129,620   1.2 base FAIL: 1 clock pin slew
 route-08    routed repair     +5.2 ps    0.0 ps     8.8    0         0     129,620   1 clock pin moved, strip-routed
+signoff-13  sign-off          +5.2 ps    0.0 ps     8.8    0         1     129,620   slew met; 1 marker beside the strip
 =========== ================= ========== ========== ====== ========= ===== ========= ============================

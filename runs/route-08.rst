@@ -3,9 +3,11 @@ route-08: the release 1.2 base's clock pins at TT, mended after the detailed rou
 
 The clock-pin stage (flow/clock_pins.tcl and the Makefile's ``clock``
 target) on route-07's routed database, in the same build folder, run by
-``make final`` at commit 604e86d with nothing else large beside it. The
-stages up to the detailed route were not redone: their content stamps
-were unchanged. The stage exists because signoff-12 failed one register
+``make final`` with nothing else large beside it: first at commit 604e86d
+(strip route, no marker check; judged by signoff-13), then at commit
+7ca51b2 (with the marker check below), whose database replaced the
+first. The stages up to the detailed route were not redone: their
+content stamps were unchanged. The stage exists because signoff-12 failed one register
 clock pin against the sign-off's 60 ps slew limit at TT, which no stage
 of the flow had judged.
 
@@ -76,11 +78,38 @@ move)::
     nets routed again 2, 48.5 um of wire
     eco_wires PASS
 
-The old leaf alone had 141.8 um of wire before. The whole stage took
-about 19 minutes: extraction 77 s, mend 265 s, strip 29 s, route 501 s,
-splice 5 s, wire check 44 s, extraction 60 s, check 166 s. A probe of the
-same strip route by hand, beside the make run, gave the same result in
-9.5 minutes.
+The old leaf alone had 141.8 um of wire before. In this first form the
+whole stage took about 19 minutes: extraction 77 s, mend 265 s, strip
+29 s, route 501 s, splice 5 s, wire check 44 s, extraction 60 s, check
+166 s. A probe of the same strip route by hand, beside the make run,
+gave the same result in 9.5 minutes. With the marker check and its
+second pass (below) the stage took about 33 minutes.
+
+Router-rule markers
+-------------------
+
+The strip router holds every other wire as FIXED and does not judge its
+rules against them. signoff-13 found one marker on this first strip
+route: corner spacing on M3 between the new ``clknet_leaf_37`` wire and
+``gen_engine[0].u_engine._02636_``, a held neighbour. The stage
+therefore now runs the router's own rule check (``drt::check_drc``) in
+a box around the routed nets' pins, on the routed database and on the
+database before the stage (flow/clock_markers.tcl), and compares the two
+reports (scripts/new_markers.py). A new marker's other net is routed
+again with the changed nets in the next pass, for up to three passes.
+
+The make run of that form (commit 7ca51b2, strip router on 12 threads)::
+
+    pass 1, 2 nets: new marker: Corner Spacing on M3 at 167.5260 35.0210 to 167.5440 35.0320 um:
+      net:clknet_leaf_37_gen_engine\[0\].engine_clk net:gen_engine\[0\].u_engine._02636_
+      117 markers before, 118 after, 1 new; 663 s
+    pass 2, 3 nets, with gen_engine\[0\].u_engine._02636_: same strip (30.940 to 49.520 um);
+      router violations 41, 1, 0 by iteration; 130 markers before, 130 after, 0 new; 742 s
+    eco_wires: unchanged nets with identical wires 125593, 728663.7 um; nets routed again 3,
+      113.4 um of wire; PASS
+
+The check and the routed repair below are this run's. They read the
+same figures as the first form's, to the tenth of a picosecond.
 
 The check
 ---------
@@ -106,6 +135,6 @@ From build/mlsd/repair_report.txt::
 Setup is as in route-07, and hold at FF is 1.8 ps lower (8.8 against
 10.6 ps), on the moved register's scan link above. The final database took 233 s and the GDS 156 s.
 
-runs/route-08-units.png is the final database, drawn by
-flow/unit_picture.py. At its scale it matches route-07's picture,
+runs/route-08-units.png is the final database of the second form, drawn
+by flow/unit_picture.py. At its scale it matches route-07's picture,
 since only two clock nets changed.

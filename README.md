@@ -38,13 +38,23 @@ Release 1.2 is in preparation and not signed off (doc/release-1.2.rst).
 The RTL at the head mends two pclk-reset faults (runs/rtl-02, and the
 specification under "RTL freeze"). Both mends change the netlist, so both
 revisions are being laid out again from that RTL, with no functional ECO
-on the release 1.1 databases. So far the base has been built from an
-empty build folder (route-07) and judged by `signoff run` (signoff-12:
-SIGNOFF FAIL on one clock pin's slew at TT, 71.0 ps against 60, every
-other check passing). The table below gives release 1.1's figures, whose RTL
-lacks the two mends.
+on the release 1.1 databases. So far only the base has been laid out.
+It was built from an empty build folder (route-07), and signoff-12 read
+SIGNOFF FAIL on one clock pin's slew at TT (71.0 ps against 60), with
+every other check passing. A new clock-pin stage after the detailed
+route moved that pin to a leaf 3.2 um away and routed the two nets again
+in a strip (route-08). On that database signoff-13 found the slew met but
+one router-rule marker beside the new wire. The stage now checks for
+such markers and routes the neighbour again. Rebuilt that way, the
+stage needed a second pass with that neighbour, after which no new
+marker was found, and the routed repair met setup at +5.2 ps with hold
+at +8.8 ps at FF (route-08). The sign-off of that database (signoff-14)
+had not finished when this was committed; its result is not recorded
+here. The table below
+gives release 1.1's figures, whose RTL lacks the two mends.
 
-The flow at the head of the repository differs from release 1.1 only in
+The flow at the head of the repository differs from release 1.1 in the
+clock-pin stage after the detailed route (below), and otherwise only in
 ECO rounds 2 and 3, which now write their list of nets to route after
 the incremental global route (the list and the round's report, not the
 database), in `make view-ports`, and in the floorplan and scan shift
@@ -183,12 +193,22 @@ the repairs before routing see only the Liberty and SDC limits (320 ps).
 A register clock pin over 50 ps at TT is moved to the leaf net of the
 same gated clock whose driver lies within 20 um and whose registers'
 mean SS arrival is nearest that of the pin's old neighbours, with
-0.2 ps counted per um of distance. Only the two changed nets are routed
-again, by flow/eco_route.tcl. The stage then fails if any register clock
-pin is over 60 ps at TT. With no pin over 50 ps the routed database goes
+0.2 ps counted per um of distance. Only the changed nets are routed
+again, in a strip of the die across its full width with every other wire
+held (flow/strip_route.py, flow/strip_route.tcl, scripts/splice_routes.py,
+the method of runs/repair-06). The strip router does not judge its rules
+against held wires. So the router's own rule check then runs in a box
+around the routed nets, before and after (flow/clock_markers.tcl,
+scripts/new_markers.py), and a new marker's other net is routed again
+with them, for up to three passes. Every other net must keep its wires
+(scripts/eco_wires.py). The stage then fails if any register clock pin
+is over 60 ps at TT. With no pin over 50 ps the routed database goes
 on unchanged. `make clock-pins-negative` shows the stage's check failing
 on a routed database whose busiest leaf buffer is swapped for the
-weakest.
+weakest, and `make new-markers-negative` shows the marker comparison
+finding a marker added to a report. The detailed router on the whole
+database (flow/eco_route.tcl) was tried first for these nets and stopped
+twice on DRT-1231 at pins far from them (runs/route-08).
 
 The routed repair stage (flow/repair.tcl) makes Vt swaps only: a cell of
 another Vt has the same footprint and pins, so every wire stays, and the
@@ -237,16 +257,17 @@ two change the netlist, so both revisions are laid out again.
 
 The rows of signoff/pending, and what else is open, in short:
 
-- Release 1.2 is laid out for the base only (route-07, signoff-12), and
-  that base fails the sign-off's clock-pin slew limit at one pin (71.0 ps
-  at TT against 60): the tree builder put a register of engine 0 on a
-  leaf with seven registers 120 um away, and no stage of the flow judges
-  clock pins against that limit. The next step is to give the tree stage
-  the limit and rebuild from the tree. The ECO revision's three rounds,
-  the views of both revisions, `make signoff` over both and `signoff run
-  --release` have not run on the release 1.2 RTL. From an empty build folder the chain takes about ten
-  hours here, longer than one working session, and carries over only
-  where the build folder does.
+- Release 1.2 is laid out for the base only (route-07, route-08). Its
+  sign-off on route-08's final database (signoff-14) is not recorded,
+  and nothing is signed off on the release 1.2 RTL yet.
+  The ECO revision's rounds (round 1 has run on the route-08 database
+  of signoff-13, which is now replaced), the views of both revisions,
+  `make signoff` over both and `signoff run --release` have not run on
+  the release 1.2 RTL. From an empty build folder the chain takes about
+  ten hours here, longer than one working session, and carries over only
+  where the build folder does. On the release 1.2 base the detailed
+  router on the whole database stopped twice on DRT-1231 (route-08); the
+  ECO rounds 2 and 3 route with it, so they may meet the same stop.
 - Local skew on the release 1.2 base is 35.2 ps routed against under 30
   ps (route-07), worst from an engine 7 survivor register to a decision
   buffer sample-bank write register. In release 1.1 it was 56.2 ps

@@ -50,9 +50,12 @@ clock-pin stage with the   a second strip pass routed the marker's other net
 marker check (route-08)    with the two; no new marker, worst register clock
                            pin 22.8 ps at TT; setup +5.2 ps at SS, hold +8.8 ps
                            at FF after 100 Vt swaps
-``signoff run`` on it      not recorded
-(signoff-14)
-ECO ``mlsd_eco``, 941 ps   not built
+``signoff run`` on it      SIGNOFF PASS, after a rebuild from an empty build
+(runs/signoff-14)          folder with the same figures; own checks pass but
+                           the local skew on clk (35.2 ps, pending row)
+ECO ``mlsd_eco``, 941 ps   not built: round 1 leaves 94 endpoints at -26.6 ps,
+(runs/eco-15)              round 2's estimate reads -35.0 ps, and its route
+                           stopped twice on DRT-1231 and left 447 violations
 views, ``make signoff``,   not run
 ``--release``
 ========================== ======================================================

@@ -81,4 +81,6 @@ route-07    routed repair     +5.2 ps    0.0 ps     10.6   0         0     129,6
 signoff-12  sign-off          +5.2 ps    0.0 ps     10.6   0         0     129,620   1.2 base FAIL: 1 clock pin slew
 route-08    routed repair     +5.2 ps    0.0 ps     8.8    0         0     129,620   1 clock pin moved, strip-routed
 signoff-13  sign-off          +5.2 ps    0.0 ps     8.8    0         1     129,620   slew met; 1 marker beside the strip
+signoff-14  sign-off          +5.2 ps    0.0 ps     8.8    0         0     129,620   1.2 base: SIGNOFF PASS
+eco-15      ECO round 2 route -35.0 ps   --         5.9    --        447   --        2 DRT-1231 stops; not built
 =========== ================= ========== ========== ====== ========= ===== ========= ============================

@@ -12,14 +12,14 @@ mlsd,core_area_um2,36186.4
 mlsd,die_area_um2,37896.3
 mlsd,excepted_endpoints,620
 mlsd,exceptions,16
-mlsd,hold_slack_ns,0.010639
+mlsd,hold_slack_ns,0.008846
 mlsd,max_delays_ns,0.98
 mlsd,period_ns,0.98
-mlsd,power_mw,172.097
+mlsd,power_mw,172.088
 mlsd,setup_slack_ns,0.005207
 mlsd,synth_cells,113903
 mlsd,timed_endpoints,53963
-mlsd,wire_length_um,727733
+mlsd,wire_length_um,727618
 mlsd_eco,bench_idle_end_ns,2594.74
 mlsd_eco,bench_idle_start_ns,2217.94
 mlsd_eco,bench_latency_base_cycles,218

@@ -48,9 +48,11 @@ one router-rule marker beside the new wire. The stage now checks for
 such markers and routes the neighbour again. Rebuilt that way, the
 stage needed a second pass with that neighbour, after which no new
 marker was found, and the routed repair met setup at +5.2 ps with hold
-at +8.8 ps at FF (route-08). The sign-off of that database (signoff-14)
-had not finished when this was committed; its result is not recorded
-here. The table below
+at +8.8 ps at FF (route-08). Rebuilt from an empty build folder with the
+same figures, that database reads SIGNOFF PASS (signoff-14); the own
+checks pass but the local skew on clk (35.2 ps, pending row). The ECO
+revision is not built: on this base its round 2 makes the estimate worse
+and its route stopped twice on DRT-1231 and left 447 violations (eco-15). The table below
 gives release 1.1's figures, whose RTL lacks the two mends.
 
 The flow at the head of the repository differs from release 1.1 in the
@@ -258,16 +260,16 @@ two change the netlist, so both revisions are laid out again.
 The rows of signoff/pending, and what else is open, in short:
 
 - Release 1.2 is laid out for the base only (route-07, route-08). Its
-  sign-off on route-08's final database (signoff-14) is not recorded,
-  and nothing is signed off on the release 1.2 RTL yet.
-  The ECO revision's rounds (round 1 has run on the route-08 database
-  of signoff-13, which is now replaced), the views of both revisions,
-  `make signoff` over both and `signoff run --release` have not run on
-  the release 1.2 RTL. From an empty build folder the chain takes about
-  ten hours here, longer than one working session, and carries over only
-  where the build folder does. On the release 1.2 base the detailed
-  router on the whole database stopped twice on DRT-1231 (route-08); the
-  ECO rounds 2 and 3 route with it, so they may meet the same stop.
+  base reads SIGNOFF PASS on route-08's final database (signoff-14);
+  the ECO revision is not built on the release 1.2 RTL (eco-15).
+  The views of both revisions, `make signoff` over both and `signoff
+  run --release` have not run on the release 1.2 RTL. From an empty
+  build folder the chain takes longer than one working session here and
+  carries over only where the build folder does. On the release 1.2 base
+  the detailed router on the whole database stopped twice on DRT-1231,
+  at the same two pins in the clock-pin stage's first form (route-08)
+  and in ECO round 2 (eco-15); round 2's route then left 447 violations,
+  most against VDD and VSS, which have not been read further.
 - Local skew on the release 1.2 base is 35.2 ps routed against under 30
   ps (route-07), worst from an engine 7 survivor register to a decision
   buffer sample-bank write register. In release 1.1 it was 56.2 ps

@@ -8,11 +8,16 @@ ECO_OPENROAD := openroad -no_init -threads 4 -exit
 ECO_CONFIG = $(CONFIG) flow/corners.tcl eco/session.tcl constraints/mlsd_eco_func.sdc
 ECO_OWN_DIR := $(ECO_BUILD)/own_checks
 
-# Rounds in order; a round reads the database and parasitics of the one before
-ECO_ROUNDS := round1 round2 round3
+# Rounds in order; a round reads the database and parasitics of the one before.
+# Round 2 (eco/round2.tcl: long nets split, routed by flow/eco_route.tcl)
+# is not run on this base: its estimate read worse than round 1, and the
+# detailed router on the whole database stopped on DRT-1231 and left
+# violations against the power grid (runs/eco-15). It runs at commit
+# f2256f9.
+ECO_ROUNDS := round1 round3
 ECO_LAST := $(ECO_BUILD)/$(lastword $(ECO_ROUNDS))
 
-.PHONY: eco $(addprefix eco-,$(ECO_ROUNDS)) eco-round2 eco-round3 eco-final eco-count eco-count-negative \
+.PHONY: eco $(addprefix eco-,$(ECO_ROUNDS)) eco-final eco-count eco-count-negative \
   eco-root-gates eco-root-gates-negative eco-scan-shift eco-signoff
 
 eco: $(ECO_FINAL).gds
@@ -32,48 +37,40 @@ $(ECO_BUILD)/round1.odb: $(ECO_BUILD)/round1.hash
 	$(call run,eco_round1,env MLSD_ECO_INPUT=$(ECO_BASE).odb MLSD_ECO_SPEF=$(ECO_BASE).spef MLSD_ECO_OUTPUT=$(ECO_BUILD) $(ECO_OPENROAD) eco/round1.tcl)
 	$(call run,eco_round1_apply,env MLSD_SWAP_INPUT=$(ECO_BASE).odb MLSD_SWAP_LIST=$(ECO_BUILD)/round1_swaps.txt MLSD_SWAP_OUTPUT=$@ $(ECO_OPENROAD) flow/apply_swaps.tcl)
 
-# Rounds 2 and 3 each read the database and parasitics of the round before.
-# Their changed nets are routed by OpenROAD's detailed router in a session
-# that loads only the round's database (flow/eco_route.tcl), against every
-# other wire as it is; scripts/eco_wires.py then counts the neighbours that
-# the router moved and fails on any net that lost its wires.
-ECO_ROUTE_THREADS := 8
-ECO_ROUTING := flow/eco_route.tcl scripts/eco_wires.py scripts/layout_db.py eco/extract.tcl
-
-# Round 2: long fan-out nets on the failing paths split into load groups,
-# stacked buffers taken out and drivers sized. The long changed nets go to
-# the router as clock nets, which gives them M4 to M7, and are set back to
-# SIGNAL before extraction.
-eco-round2: $(ECO_BUILD)/round2.odb
-
-$(ECO_BUILD)/round2.hash: $(ECO_BUILD)/round1.odb FORCE
-	$(call stamp,$(ECO_BUILD)/round1.odb $(ECO_BUILD)/round1.spef $(ECO_CONFIG) eco/round2.tcl scripts/spef_subset.py \
-	  eco/signal_nets.tcl $(ECO_ROUTING))
-
-$(ECO_BUILD)/round2.odb: $(ECO_BUILD)/round2.hash
-	@rm -f $@ $(ECO_BUILD)/round2_routed.odb
-	$(call run,eco_round2,env MLSD_ECO_INPUT=$(ECO_BUILD)/round1.odb MLSD_ECO_SPEF=$(ECO_BUILD)/round1.spef MLSD_ECO_OUTPUT=$(ECO_BUILD) $(ECO_OPENROAD) eco/round2.tcl)
-	$(call run,eco_round2_route,env MLSD_ROUTE_INPUT=$(ECO_BUILD)/round2_placed.odb MLSD_ROUTE_OUTPUT=$(ECO_BUILD)/round2_routed.odb \
-	  MLSD_ROUTE_THREADS=$(ECO_ROUTE_THREADS) openroad -no_init -threads $(ECO_ROUTE_THREADS) -exit flow/eco_route.tcl)
-	$(call run,eco_round2_wires,$(OWN_PYTHON) scripts/eco_wires.py --neighbours-may-move $(ECO_BUILD)/round1.odb $(ECO_BUILD)/round2_routed.odb $(ECO_BUILD)/round2_nets.txt)
-	$(call run,eco_round2_signal,env MLSD_ECO_INPUT=$(ECO_BUILD)/round2_routed.odb MLSD_ECO_NETS=$(ECO_BUILD)/round2_high_nets.txt \
-	  $(ECO_OPENROAD) eco/signal_nets.tcl)
-	$(call run,eco_round2_extract,env MLSD_ECO_ROUND=round2 MLSD_ECO_INPUT=$(ECO_BUILD)/round2_routed.odb MLSD_ECO_SPEF=$(ECO_BUILD)/round2.spef $(ECO_OPENROAD) eco/extract.tcl)
-	mv $(ECO_BUILD)/round2_routed.odb $@
+# A round that adds cells writes its database with the changed nets
+# unrouted. They are routed in boxes of the die, every other wire held,
+# with the router's own rule check before and after in each box
+# (flow/eco_box_route.sh, flow/box_route.py, the clock-pin stage's strip
+# router and marker check); scripts/eco_wires.py then fails on any net
+# outside the routed list whose wires changed and on any routed net left
+# without wires.
+ECO_ROUTE_THREADS := 6
+ECO_ROUTE_JOBS := 2
+ECO_ROUTING := flow/eco_box_route.sh flow/box_route.py flow/strip_route.py flow/strip_route.tcl scripts/splice_routes.py \
+  flow/clock_markers.tcl scripts/new_markers.py scripts/eco_wires.py scripts/layout_db.py scripts/hold_nets.py eco/extract.tcl
 
 # Round 3: useful skew at the failing capture flops by delay buffers on
-# their leaf clock nets, with pads on the scan inputs that lose hold
+# their leaf clock nets, launch flops clocked one level up, with pads on
+# the scan inputs that lose hold
 eco-round3: $(ECO_BUILD)/round3.odb
 
-$(ECO_BUILD)/round3.hash: $(ECO_BUILD)/round2.odb FORCE
-	$(call stamp,$(ECO_BUILD)/round2.odb $(ECO_BUILD)/round2.spef $(ECO_CONFIG) eco/round3.tcl $(ECO_ROUTING))
+# The round's session and its route are stamped apart, so that a change to
+# the routing scripts restarts from the round's placed database.
+$(ECO_BUILD)/round3_placed.hash: $(ECO_BUILD)/round1.odb FORCE
+	$(call stamp,$(ECO_BUILD)/round1.odb $(ECO_BUILD)/round1.spef $(ECO_CONFIG) eco/round3.tcl)
+
+$(ECO_BUILD)/round3_placed.odb: $(ECO_BUILD)/round3_placed.hash
+	@rm -f $@
+	$(call run,eco_round3,env MLSD_ECO_INPUT=$(ECO_BUILD)/round1.odb MLSD_ECO_SPEF=$(ECO_BUILD)/round1.spef MLSD_ECO_OUTPUT=$(ECO_BUILD) $(ECO_OPENROAD) eco/round3.tcl)
+
+$(ECO_BUILD)/round3.hash: $(ECO_BUILD)/round3_placed.odb FORCE
+	$(call stamp,$(ECO_BUILD)/round3_placed.odb $(ECO_BUILD)/round3_nets.txt $(ECO_BUILD)/round3_changes.txt $(ECO_BUILD)/round1.odb $(ECO_ROUTING))
 
 $(ECO_BUILD)/round3.odb: $(ECO_BUILD)/round3.hash
 	@rm -f $@ $(ECO_BUILD)/round3_routed.odb
-	$(call run,eco_round3,env MLSD_ECO_INPUT=$(ECO_BUILD)/round2.odb MLSD_ECO_SPEF=$(ECO_BUILD)/round2.spef MLSD_ECO_OUTPUT=$(ECO_BUILD) $(ECO_OPENROAD) eco/round3.tcl)
-	$(call run,eco_round3_route,env MLSD_ROUTE_INPUT=$(ECO_BUILD)/round3_placed.odb MLSD_ROUTE_OUTPUT=$(ECO_BUILD)/round3_routed.odb \
-	  MLSD_ROUTE_THREADS=$(ECO_ROUTE_THREADS) openroad -no_init -threads $(ECO_ROUTE_THREADS) -exit flow/eco_route.tcl)
-	$(call run,eco_round3_wires,$(OWN_PYTHON) scripts/eco_wires.py --neighbours-may-move $(ECO_BUILD)/round2.odb $(ECO_BUILD)/round3_routed.odb $(ECO_BUILD)/round3_nets.txt)
+	$(call run,eco_round3_route,flow/eco_box_route.sh $(ECO_BUILD)/round3_placed.odb $(ECO_BUILD)/round1.odb $(ECO_BUILD)/round3_nets.txt $(ECO_BUILD)/round3_changes.txt \
+	  $(ECO_BUILD)/round3_routed.odb $(ECO_BUILD)/round3_boxes $(ECO_ROUTE_THREADS) $(ECO_ROUTE_JOBS))
+	$(call run,eco_round3_wires,$(OWN_PYTHON) scripts/eco_wires.py $(ECO_BUILD)/round1.odb $(ECO_BUILD)/round3_routed.odb $(ECO_BUILD)/round3_boxes/routed.nets)
 	$(call run,eco_round3_extract,env MLSD_ECO_ROUND=round3 MLSD_ECO_INPUT=$(ECO_BUILD)/round3_routed.odb MLSD_ECO_SPEF=$(ECO_BUILD)/round3.spef $(ECO_OPENROAD) eco/extract.tcl)
 	mv $(ECO_BUILD)/round3_routed.odb $@
 

@@ -8,7 +8,8 @@ set start_time [clock seconds]
 # then leaves a re-estimated net with no wire at all. Both corners read the
 # same file anyway.
 # The worst hold at FF reads about 2 ps lower in such a session than in
-# eco/extract.tcl on the same files (6.9 against 8.9 ps on routed round 2),
+# eco/extract.tcl on the same files (6.9 against 8.9 ps on release 1.1's
+# routed round 2),
 # so the extracted figures decide.
 proc open_round_shared {name default_db default_spef} {
   global round input_db input_spef output_dir block dont_use
@@ -32,7 +33,14 @@ proc open_round_shared {name default_db default_spef} {
   set block [ord::get_db_block]
 }
 
-open_round_shared round3 build/mlsd_eco/round2.odb build/mlsd_eco/round2.spef
+open_round_shared round3 build/mlsd_eco/round1.odb build/mlsd_eco/round1.spef
+
+# The timer searches on one thread. With four, two of four runs of this
+# round on the release 1.2 base stopped on a segmentation fault in the
+# timer's threaded arrival search (sta::Search::findTagGroup) while the
+# chains were being climbed; the timer's results do not depend on its
+# thread count.
+sta::set_thread_count 1
 
 set before [timing_figures]
 write_failing_endpoints $output_dir/${round}_endpoints_before.txt
@@ -758,15 +766,15 @@ foreach name $changed {
 }
 close $out
 
-# Global routes of the changed nets, kept in the database as guides for the
-# detailed router of flow/eco_route.tcl, which routes them against every
-# other wire in a session of its own
+# The incremental global route is ended; a net whose wires it took up is
+# routed again with the changed nets (flow/eco_box_route.sh, which makes its
+# own global route in each box).
 global_route -end_incremental
 
 set route_taken [write_route_nets $block $route_nets $output_dir/${round}_nets.txt]
 lappend route_nets {*}$route_taken
 
-# The database for the detailed router, with the changed nets unrouted
+# The database for the router, with the changed nets unrouted
 write_db $output_dir/${round}_placed.odb
 
 set lines [list "$round: $input_db at 941 ps, estimated parasitics on the changed nets" ""]

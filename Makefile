@@ -412,9 +412,9 @@ picture: $(BUILD)/place.odb
 # revision are judged side by side, every part runs, and the target fails
 # if any of them failed.
 SIGNOFF_CORES := 6
-# Both revisions are built first, since the ECO rounds' detailed routes and
-# a sign-off run do not fit in memory side by side. An ECO revision that
-# does not build fails its sign-off below, and the base is still judged.
+# Both revisions are built first, so that the two sign-offs run side by
+# side with nothing else. An ECO revision that does not build fails its
+# sign-off below, and the base is still judged.
 signoff: $(BUILD)/final.gds
 	@$(MAKE) --no-print-directory eco || echo "make signoff: the ECO revision did not build; its sign-off fails below"
 	@$(MAKE) --no-print-directory -j2 -k base-signoff eco-signoff

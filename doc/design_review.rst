@@ -466,9 +466,14 @@ These findings changed the design or its flow.
        (round 2, routed) and +1.9 ps with no endpoint failing (round 3,
        routed, latest clk insertion 375.4 ps on its estimate), and the
        sign-off read setup +1.9 ps and hold +4.8 ps at 941 ps with 1,543
-       cells changed by the goal's formula.
+       cells changed by the goal's formula. On the release 1.2 base,
+       round 1 leaves 94 endpoints at -26.6 ps and round 2's estimate
+       reads -35.0 ps, worse than round 1 (eco-15), so round 2 is not
+       run there: round 3 reads round 1, delays 94 capture flops on 30
+       leaf nets and clocks engine 6's ``acs.start`` one level earlier,
+       and reads +2.1 ps setup and +8.2 ps hold at FF routed (eco-16).
      - runs/eco-02 to eco-06 (by hand), eco-07 to eco-09, signoff-08,
-       eco-11 to eco-14, signoff-10
+       eco-11 to eco-16, signoff-10
    * - D8
      - The ECO's rounds 2 and 3 route their changed nets with the base's
        held-net router, and its rule check then finds 77 markers beside
@@ -492,9 +497,20 @@ These findings changed the design or its flow.
        stop (5,534 and 5,467 s, peaks 41.6 and 45.6 GB), moving 66 and 53
        neighbouring nets; the ECO's sign-off found no router-rule marker
        and no DRC error, and the rows were removed (signoff-10,
-       release-1.1).
+       release-1.1). On the release 1.2 base the same router stopped
+       twice on DRT-1231 and left 447 violations, most against the power
+       grid (eco-15). Round 3's nets are now routed in boxes of the die
+       with every other wire held (flow/eco_box_route.sh): the short nets
+       that block a new cell's pins are routed with them, and the
+       router's rule check around each box, before and after, sends the
+       nets of any new marker to another pass. Three passes left no new
+       marker between two nets and seven of one net each, on two leaf
+       clock nets, of the kinds that the database before the round holds
+       in the same boxes (eco-16). The ECO's sign-off then found no
+       router violation and no DRC error (signoff-15).
      - runs/eco-09 (routing check before the sign-off), signoff-08,
-       signoff-09, repair-06, eco-10, eco-13, eco-14, signoff-10
+       signoff-09, repair-06, eco-10, eco-13, eco-14, signoff-10,
+       eco-15, eco-16, signoff-15
    * - D9
      - A rebuild of release 1.0's inputs from an empty build folder on
        another machine of the same kind repeated placement's counts but

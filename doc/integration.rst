@@ -254,35 +254,37 @@ item                     ``mlsd``                     ``mlsd_eco``
 clk period               980 ps                       941 ps
 port budgets             40% and 50% of 980 ps        40% and 50% of 941 ps
 clk setup uncertainty    29.4 ps                      29.4 ps, kept from the base
-SLVT share (at most 35%) 8.7% of the cells            9.9% after round 3 (signoff-10)
+SLVT share (at most 35%) 9.5% of the cells            11.2% after round 3 (signoff-15)
 cells changed            none                         at most 5% of the base's standard
-                                                      cells over all rounds (6,286);
-                                                      1,621 after round 3 (signoff-10)
+                                                      cells over all rounds (6,232);
+                                                      2,263 after round 3 (signoff-15)
 clock tree               as built                     root gates and their drive as the
-                                                      base's; 14 clock buffers on 13
-                                                      leaf nets, which clock 23 capture
-                                                      flops later (round 3, eco-14)
+                                                      base's; 68 clock buffers on 30
+                                                      leaf nets, which clock 94 capture
+                                                      flops later, and one launch flop
+                                                      on its leaf buffer's input net
+                                                      (round 3, eco-16)
 ======================== ============================ ==================================
 
-The ECO's rounds: round 1 swaps Vt; round 2 splits long fan-out nets
-into load groups and routes the long ones on M4 to M7; round 3 clocks
-the capture flops that still failed later by a few tens of picoseconds
-(useful skew), with buffers on the scan inputs that lose hold by it.
-The changed nets of rounds 2 and 3 were routed by the detailed router
-among the existing wires, which also moved 66 and 53 neighbouring nets,
-engine clock nets among them (eco-13, eco-14).
+The ECO's rounds: round 1 swaps Vt; round 3 clocks the capture flops
+that still fail later by a few tens of picoseconds (useful skew), clocks
+one launch flop a tree level earlier, and buffers the scan inputs that
+lose hold by it. Its changed nets were routed in boxes of the die with
+every other wire held; 302 short neighbouring nets that blocked pins of
+the new cells were routed again with them (eco-16). The ECO's local skew
+on clk is therefore 60.1 ps, against 35.2 ps in the base.
 
 Every view of both revisions names the block ``mlsd``: the Liberty cell,
 the LEF macro, the GDS top cell and the netlist module. The chip reads the
 views of one revision only, and the file and library names tell them apart.
 
-Both revisions are signed off in release 1.1 (doc/release-1.1.rst):
-``make signoff`` reads SIGNOFF PASS for both (signoff-11), as does
-``signoff run --release`` (release-1.1). The base meets timing at 980
-ps (setup +5.4 ps at SS, hold +2.9 ps at FF), the ECO revision at 941
-ps (+1.9 and +4.8 ps); neither has a router-rule marker or a DRC error.
-Both miss the project's local-skew target (56.2 and 56.1 ps against
-under 30 ps). The README lists the open items.
+Both revisions are signed off in release 1.2 (doc/release-1.2.rst):
+``signoff run`` reads SIGNOFF PASS for the base (signoff-14) and the
+ECO revision (signoff-15). The base meets timing at 980 ps (setup +5.2
+ps at SS, hold +8.8 ps at FF), the ECO revision at 941 ps (+2.1 and +8.2
+ps); neither has a router violation or a DRC error in the sign-off. Both
+miss the project's local-skew target (35.2 and 60.1 ps against under 30
+ps). The README lists the open items.
 
 Views
 -----

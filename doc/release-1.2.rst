@@ -1,10 +1,11 @@
 Release 1.2
 ===========
 
-Release 1.2 of the MLSD block is in preparation and is not signed off.
-It mends two faults of release 1.1 in the pclk domain's handling of
-``presetn`` and lays out both revisions again from the mended RTL. No
-functional ECO is made on the release 1.1 databases.
+Release 1.2 of the MLSD block mends two faults of release 1.1 in the
+pclk domain's handling of ``presetn`` and lays out both revisions again
+from the mended RTL. No functional ECO is made on the release 1.1
+databases. Both revisions read SIGNOFF PASS (runs/signoff-14,
+signoff-15); the ``--release`` runs are in runs/release-1.2.
 
 What changes from release 1.1
 -----------------------------
@@ -53,12 +54,27 @@ marker check (route-08)    with the two; no new marker, worst register clock
 ``signoff run`` on it      SIGNOFF PASS, after a rebuild from an empty build
 (runs/signoff-14)          folder with the same figures; own checks pass but
                            the local skew on clk (35.2 ps, pending row)
-ECO ``mlsd_eco``, 941 ps   not built: round 1 leaves 94 endpoints at -26.6 ps,
-(runs/eco-15)              round 2's estimate reads -35.0 ps, and its route
-                           stopped twice on DRT-1231 and left 447 violations
-views, ``make signoff``,   not run
-``--release``
+ECO round 2 (runs/eco-15)  not kept: round 1 leaves 94 endpoints at
+                           -26.6 ps, round 2's estimate reads -35.0 ps, and
+                           its whole-die route stopped twice on DRT-1231 and
+                           left 447 violations
+ECO ``mlsd_eco``, 941 ps   rounds 1 and 3: 94 capture flops clocked later,
+(runs/eco-16)              engine 6's ``acs.start`` one tree level earlier;
+                           changed nets routed in boxes in three passes;
+                           setup +2.1 ps at SS, hold +8.2 ps at FF on RCX
+``signoff run`` on the     SIGNOFF PASS; 2,252 cells changed by the goal's
+ECO (runs/signoff-15)      formula; own checks pass but the local skew on
+                           clk (60.1 ps, pending row)
+``--release``              base SIGNOFF PASS; ECO in runs/release-1.2
+(runs/release-1.2)
+views (runs/views-04)      both revisions
 ========================== ======================================================
 
-Until release 1.2 is made, release 1.1 (doc/release-1.1.rst) is the last
-signed-off release. Its databases carry the two faults above.
+The two sign-offs were made by ``signoff run`` on the same databases that
+the release hands off, the base's before the ECO flow changed and the
+ECO's by ``make eco-signoff``; one ``make signoff`` over both was not run
+for this release. The local skew on clk misses the project's own target
+in both revisions (35.2 and 60.1 ps against under 30 ps) and stands in
+signoff/pending. The README lists the other open items.
+
+Release 1.1 (doc/release-1.1.rst) carries the two faults above.

@@ -28,17 +28,17 @@ mlsd_eco,bench_sustained_end_ns,1332.46
 mlsd_eco,bench_sustained_start_ns,428.139
 mlsd_eco,bench_symbols_per_cycle,8
 mlsd_eco,bench_tail_cycles,201
-mlsd_eco,cell_area_um2,16833
+mlsd_eco,cell_area_um2,16791.9
 mlsd_eco,core_area_um2,36186.4
 mlsd_eco,die_area_um2,37896.3
-mlsd_eco,eco_changed_cells,1543
+mlsd_eco,eco_changed_cells,2252
 mlsd_eco,excepted_endpoints,620
 mlsd_eco,exceptions,16
-mlsd_eco,hold_slack_ns,0.004779
+mlsd_eco,hold_slack_ns,0.008152
 mlsd_eco,max_delays_ns,0.98
 mlsd_eco,period_ns,0.941
-mlsd_eco,power_mw,177.885
-mlsd_eco,setup_slack_ns,0.00192
-mlsd_eco,synth_cells,125736
-mlsd_eco,timed_endpoints,53961
-mlsd_eco,wire_length_um,719133
+mlsd_eco,power_mw,178.439
+mlsd_eco,setup_slack_ns,0.002052
+mlsd_eco,synth_cells,124647
+mlsd_eco,timed_endpoints,53963
+mlsd_eco,wire_length_um,727785

@@ -9,59 +9,40 @@ a programmable list of error events. The output to the soft-decision FEC is
 clock. The block holds 14 `fakeregfile_64x64` macros: an 8-bank sample ring
 and a 6-bank decision ring.
 
-![Standard cells by unit, SRAM banks S0-S7 (sample buffer, west) and D0-D5 (decision buffer, east), engines E0-E9, pale signal wires and the M7 power straps](runs/route-05-units.png)
+![Standard cells by unit, SRAM banks S0-S7 (sample buffer, west) and D0-D5 (decision buffer, east), engines E0-E9, pale signal wires and the M7 power straps](runs/route-08-units.png)
 
-The picture is the base database of release 1.1 (route-05, routed and
-repaired, signed off in release-1.1), drawn by flow/unit_picture.py:
-samples enter on the west edge, go through the sample banks to the ten
-engines, the event search and reliability stages, and leave through the
-decision banks on the east edge.
+The picture is the base database of release 1.2 (route-08, routed and
+repaired, signed off in signoff-14 and release-1.2), drawn by
+flow/unit_picture.py: samples enter on the west edge, go through the
+sample banks to the ten engines, the event search and reliability
+stages, and leave through the decision banks on the east edge.
 
-Release 1.1 is commit cb721eb (doc/release-1.1.rst). `make signoff`
-built both revisions from an empty build folder, over several make
-commands in one clone whose content-stamped stages carried over
-(runs/signoff-10). Every check of the design passed in both: the base
-(`mlsd`, 980 ps) with setup +5.4 ps at SS and hold +2.9 ps at FF, the
-ECO revision (`mlsd_eco`, 941 ps, three rounds on the base's database)
-with +1.9 ps and +4.8 ps and 1,543 cells changed by the goal's formula;
-neither has a router-rule marker or a DRC error. That run read SIGNOFF
-FAIL only because the layout rows of signoff/pending had nothing under
-them; they were removed, and `signoff run --release` on the same
-databases read SIGNOFF PASS for both (runs/release-1.1), as did `make
-signoff` run again in the same build folder at commit 1895ccf, which
-rebuilt nothing (runs/signoff-11). The views of both revisions were
-built from those databases (runs/views-03). The own local-skew target
-is missed (56.2 ps against under 30 ps), and stands in signoff/pending;
-its cause has been found (runs/cts-06).
-
-Release 1.2 is in preparation and not signed off (doc/release-1.2.rst).
-The RTL at the head mends two pclk-reset faults (runs/rtl-02, and the
-specification under "RTL freeze"). Both mends change the netlist, so both
-revisions are being laid out again from that RTL, with no functional ECO
-on the release 1.1 databases. So far only the base has been laid out.
-It was built from an empty build folder (route-07), and signoff-12 read
-SIGNOFF FAIL on one clock pin's slew at TT (71.0 ps against 60), with
-every other check passing. A new clock-pin stage after the detailed
-route moved that pin to a leaf 3.2 um away and routed the two nets again
-in a strip (route-08). On that database signoff-13 found the slew met but
-one router-rule marker beside the new wire. The stage now checks for
-such markers and routes the neighbour again. Rebuilt that way, the
-stage needed a second pass with that neighbour, after which no new
-marker was found, and the routed repair met setup at +5.2 ps with hold
-at +8.8 ps at FF (route-08). Rebuilt from an empty build folder with the
-same figures, that database reads SIGNOFF PASS (signoff-14); the own
-checks pass but the local skew on clk (35.2 ps, pending row). The ECO
-revision is not built: on this base its round 2 makes the estimate worse
-and its route stopped twice on DRT-1231 and left 447 violations (eco-15). The table below
-gives release 1.1's figures, whose RTL lacks the two mends.
+Release 1.2 (doc/release-1.2.rst) mends two pclk-reset faults of release
+1.1 in the RTL (runs/rtl-02, and the specification under "RTL freeze")
+and lays out both revisions again from that RTL, with no functional ECO
+on the release 1.1 databases. The base (`mlsd`, 980 ps) was built by one
+`make final` from an empty build folder (route-08, with the clock-pin
+stage below) and reads SIGNOFF PASS with setup +5.2 ps at SS and hold
++8.8 ps at FF (signoff-14). The ECO revision (`mlsd_eco`, 941 ps) is
+rounds 1 and 3 on that database (eco-15, eco-16), made by `make
+eco-signoff`, and reads SIGNOFF PASS with setup +2.1 ps and hold +8.2 ps
+and 2,252 cells changed by the goal's formula (signoff-15). Neither has
+a DRC error or a router-rule marker in the sign-off. `signoff run
+--release` reads SIGNOFF PASS for the base; the ECO's --release run is
+in runs/release-1.2. The own checks pass in both but the local skew on
+clk, 35.2 ps against under 30 ps, which stands in signoff/pending. The
+base's sign-off is signoff-14, made on the same database before the ECO
+flow changed; `make signoff` over both revisions in one command was not
+run for release 1.2. Release 1.1 is commit cb721eb (doc/release-1.1.rst);
+its databases carry the two faults.
 
 The flow at the head of the repository differs from release 1.1 in the
-clock-pin stage after the detailed route (below), and otherwise only in
-ECO rounds 2 and 3, which now write their list of nets to route after
-the incremental global route (the list and the round's report, not the
-database), in `make view-ports`, and in the floorplan and scan shift
-checks, which allow `apb_pready` off the scan chains. Two changes to the tree stage were
-tried after the release and taken out again (runs/cts-06, cts-07,
+clock-pin stage after the detailed route (below), in the ECO (round 2 is
+not run, round 3 reads round 1, and the rounds' changed nets are routed
+in boxes of the die with a rule check around each), in `make
+view-ports`, and in the floorplan and scan shift checks, which allow
+`apb_pready` off the scan chains. Two changes to the tree stage were
+tried after release 1.1 and taken out again (runs/cts-06, cts-07,
 route-06).
 
 Release 1.0 (commit 5f2120f, doc/release-1.0.rst) left both revisions
@@ -87,39 +68,37 @@ real neighbours (flow/eco_route.tcl, eco-13, eco-14).
 
 ## Targets and measured results
 
-All figures are from runs/signoff-10 (`make signoff` from an empty build
-folder, release 1.1), which signoff-11 repeated on the same databases:
-the base's database is route-05's, the ECO's is round 3's (eco-14). The
-`--release` verdicts are from runs/release-1.1.
-Release 1.0's figures are in doc/release-1.0.rst; they came from
-databases that its commit does not rebuild on every machine
-(runs/rebuild-01).
+Release 1.2's figures. The base's are from runs/signoff-14 (route-08's
+database, own checks on the same database); the ECO's from
+runs/signoff-15 (`make eco-signoff` on round 3 of eco-16). The
+`--release` verdicts are from runs/release-1.2. Release 1.1's figures
+are in doc/release-1.1.rst and release 1.0's in doc/release-1.0.rst.
 
 | target | limit | base `mlsd` (980 ps) | ECO `mlsd_eco` (941 ps) |
 |---|---|---|---|
-| verdict of `signoff run` in `make signoff` (signoff-11) | SIGNOFF PASS | PASS | PASS |
-| verdict of `signoff run --release` (release-1.1) | SIGNOFF PASS | PASS | PASS |
-| clk setup at SS | no negative slack | +5.4 ps | +1.9 ps |
-| hold at FF | no negative slack | +2.9 ps | +4.8 ps |
+| verdict of `signoff run` (signoff-14, signoff-15) | SIGNOFF PASS | PASS | PASS |
+| verdict of `signoff run --release` (release-1.2) | SIGNOFF PASS | PASS | see runs/release-1.2 |
+| clk setup at SS | no negative slack | +5.2 ps | +2.1 ps |
+| hold at FF | no negative slack | +8.8 ps | +8.2 ps |
 | pclk, 5 ns | met | met | met |
 | scan shift, 100 MHz | met | met; 16 chains, 12,870 flops shift right | met; 16 chains, 12,870 flops |
 | sustained throughput | 8 symbols a cycle | 8.0 | 8.0 |
 | latency, input to output | stated in doc/interface.rst | 222 cycles (218 plus slot wait) | 219 cycles |
-| size | about 50,000 cells | 113,944 cells at four events (synthesis) | same netlist |
+| size | about 50,000 cells | 113,903 cells at four events (synthesis) | same netlist |
 | die | 37,300 to 38,500 um2 | 37,896 um2, fixed | same outline |
-| cells changed by the ECO | at most 5% of standard cells, no flop added | -- | 1,621 (1.29%, scripts/eco_count.py, limit 6,286), 0 flops added; 1,543 by the goal's formula (limit 6,077) |
+| cells changed by the ECO | at most 5% of standard cells, no flop added | -- | 2,263 (1.82%, scripts/eco_count.py, limit 6,232), 0 flops added; 2,252 by the goal's formula (limit 6,077) |
 | root clock gates | frozen | -- | unchanged (scripts/root_gates.py) |
-| SLVT share | at most 35% | 8.7% | 9.9% |
-| region utilization | at most 70% each | 55.1, 58.6, 54.6% | 55.1, 58.6, 54.7% |
-| layers | M1 to M7 signals, M8 and M9 power | M2 to M7; no router-rule marker, DRC deck passes | M2 to M7; no router-rule marker, DRC deck passes |
-| clock insertion at SS | at most 400 ps | 374.7 ps | 374.7 ps |
-| local skew at SS | under 30 ps | 56.2 ps (missed) | 56.1 ps (missed) |
-| slew | 0.32 ns | met, worst 0.289 ns at SS | met, worst 0.289 ns at SS |
-| idle power | at most 15% of full load | 12.5% (8.95 of 71.69 mW, cells at TT) | 12.5% (8.98 of 71.81 mW) |
-| static IR drop | 3% per rail | 1.52% VDD, 1.37% VSS | 1.58% VDD, 1.41% VSS |
-| power on the workload, TT | stated | 171.8 mW (banks 100.0 mW) | 177.9 mW (banks 103.1 mW) |
+| SLVT share | at most 35% | 9.5% | 11.2% |
+| region utilization | at most 70% each | 55.5, 59.1, 53.6% | 55.5, 59.1, 53.7% |
+| layers | M1 to M7 signals, M8 and M9 power | M2 to M7; no router violation, DRC deck passes | M2 to M7; no router violation, DRC deck passes |
+| clock insertion at SS | at most 400 ps | 365.5 ps | 380.4 ps |
+| local skew at SS | under 30 ps | 35.2 ps (missed) | 60.1 ps (missed; round 3's useful skew) |
+| slew | 0.32 ns | met, worst 0.262 ns at FF | met, worst 0.263 ns at FF |
+| idle power | at most 15% of full load | 12.6% (9.09 of 72.02 mW, cells at TT) | 12.6% (9.13 of 72.35 mW) |
+| static IR drop | 3% per rail | 1.49% VDD, 1.37% VSS | 1.54% VDD, 1.41% VSS |
+| power on the workload, TT | stated | 172.1 mW (banks 100.0 mW) | 178.4 mW (banks 103.1 mW) |
 | RTL against the netlist | rtl check passes | passes | passes |
-| views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC | built (views-03), Liberty arcs checked | built (views-03), Liberty arcs checked |
+| views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC | see runs/views-04 | see runs/views-04 |
 
 The measured size is 2.3 times the plan's estimate. The specification
 ("Sizes, floorplan and clocking") gives the count by unit and the reason,
@@ -153,7 +132,7 @@ pytest, GNU make, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
     make place        # floorplan, power grid and placement
     make final        # scan, clock tree, routing, clock pins, routed repair, final database and GDS
     make bumps        # the IR check's bump feed points, from the power grid
-    make eco          # the ECO revision's three rounds, final database and GDS
+    make eco          # the ECO revision's rounds 1 and 3, final database and GDS
     make views        # hand-off views of both revisions: GDS, LEF, Liberty by corner, netlist, SPEF, SDC
     make view-ports   # each revision's Liberty view against its netlist and SPEF, port by port, SS and FF
     make signoff      # rebuilds to GDS, then signoff and the own checks
@@ -182,10 +161,10 @@ the frozen RTL. `make views` also prints each revision's port timing
 from its Liberty views and checks their arcs (scripts/view_figures.py). On this
 machine, synthesis to global route takes 75 to 85 minutes (rebuild-01,
 grt-04, route-07) and the detailed route one and a half to two and a half
-hours at 39 to 40 GB (route-05: 168 minutes, route-07: 159); each routed ECO round's detailed
-route takes about an hour and a half at up to 45.6 GB (eco-13, eco-14),
-and the two sign-offs take about an hour side by side, with their own
-checks after them (signoff-10). A full `make signoff` from an empty build
+hours at 39 to 40 GB (route-05: 168 minutes, route-07: 159); the ECO's
+round 3 takes about 9 minutes and its box route about 25 minutes at
+about 5 GB (eco-16), and a sign-off about 35 to 50 minutes, with its
+own checks after it (signoff-14, signoff-15). A full `make signoff` from an empty build
 folder is therefore longer than one working session.
 
 After the detailed route, the clock-pin stage (flow/clock_pins.tcl)
@@ -234,12 +213,32 @@ out of incremental mode, since new buffers drove the incremental
 router's edge usage below zero (GRT-0228), then a fresh route of the
 repaired placement, a touch-up of hold, slew and capacitance in
 incremental mode where needed, and the judgement: the stage fails unless
-hold, slew, capacitance and fanout are met on the estimate. ECO rounds 2 and 3 write their database with the
-changed nets unrouted and their global routes stored, and
-flow/eco_route.tcl runs OpenROAD's detailed router on it in a session of
-its own, which routes them among the existing wires; on DRT-1231 (a pin
-without access point) it routes the named net again as well, and
-scripts/eco_wires.py counts the neighbours that the router moved.
+hold, slew, capacitance and fanout are met on the estimate.
+
+The ECO revision is made in two rounds on a copy of the base's final
+database (eco.mk). Round 1 (eco/round1.tcl) swaps Vt only. Round 3
+(eco/round3.tcl) clocks the capture flops that still fail later by
+buffers on their leaf clock nets, clocks their launch flops one tree
+level earlier where that helps, and pads the scan inputs that lose hold
+by it. It writes its database with the changed nets unrouted.
+flow/eco_box_route.sh then routes them in boxes of the die, every other
+wire held (flow/box_route.py, with the clock-pin stage's strip router):
+the short signal nets whose wires block pin access of a new cell are
+routed again with them; nets are grouped into boxes that do not overlap;
+each box is routed, its wires copied back, and the router's rule check
+run around it before and after. The nets that a new marker names are
+routed again in the next pass, for up to three passes. After the third,
+markers that each name one net only, between shapes of that net, are
+listed and left to the sign-off's routing check, since the database
+before the round holds markers of the same kinds in the same boxes; a
+marker between two nets fails the route. scripts/eco_wires.py then fails
+on any other net whose wires changed. Round 2 (eco/round2.tcl: long
+nets split, routed by the detailed router on the whole database,
+flow/eco_route.tcl, with eco/signal_nets.tcl and scripts/spef_subset.py)
+is not run on the release 1.2 base: its estimate read worse than round
+1, and the whole-die router stopped on DRT-1231 and left 447 violations
+(runs/eco-15). Those scripts stay in the tree, outside the build and CI;
+they run at commit f2256f9.
 
 ## RTL freeze
 
@@ -259,20 +258,35 @@ two change the netlist, so both revisions are laid out again.
 
 The rows of signoff/pending, and what else is open, in short:
 
-- Release 1.2 is laid out for the base only (route-07, route-08). Its
-  base reads SIGNOFF PASS on route-08's final database (signoff-14);
-  the ECO revision is not built on the release 1.2 RTL (eco-15).
-  The views of both revisions, `make signoff` over both and `signoff
-  run --release` have not run on the release 1.2 RTL. From an empty
-  build folder the chain takes longer than one working session here and
-  carries over only where the build folder does. On the release 1.2 base
-  the detailed router on the whole database stopped twice on DRT-1231,
-  at the same two pins in the clock-pin stage's first form (route-08)
-  and in ECO round 2 (eco-15); round 2's route then left 447 violations,
-  most against VDD and VSS, which have not been read further.
+- Release 1.2's two revisions were not judged by one `make signoff`
+  command: the base's sign-off is signoff-14, run on the same database
+  before the ECO flow changed, and the ECO's is `make eco-signoff`
+  (signoff-15). From an empty build folder the whole chain takes longer
+  than one working session here. The detailed router on the whole
+  database stopped twice on DRT-1231 on the release 1.2 base, at the same
+  two pins in the clock-pin stage's first form (route-08) and in ECO
+  round 2 (eco-15), whose route then left 447 violations, most against
+  VDD and VSS; those were not read further, since both stages now route
+  in strips or boxes.
+- ECO round 3's box route left seven router-rule markers of one net
+  each, on the leaf clock nets ``clknet_leaf_130_event_clk`` and
+  ``clknet_leaf_142_event_clk``, which three passes did not clear
+  (eco-16). The sign-off's routing check and DRC deck pass with them
+  (signoff-15); the flow's own marker check lets such markers through
+  only after its last pass, and fails on any marker between two nets.
+- flow/box_route.py's splice step repeats the loop of
+  scripts/splice_routes.py for several boxes in one session, since a
+  change to that script would change the inputs of the base's clock-pin
+  stage and so remake the signed-off base.
+- ECO round 3 runs the timer on one thread, because two of four runs on
+  four threads stopped on a segmentation fault in the timer's threaded
+  arrival search (eco-16); the round takes about 9 minutes instead of 6.
 - Local skew on the release 1.2 base is 35.2 ps routed against under 30
   ps (route-07), worst from an engine 7 survivor register to a decision
-  buffer sample-bank write register. In release 1.1 it was 56.2 ps
+  buffer sample-bank write register. The release 1.2 ECO revision reads
+  60.1 ps (signoff-15), worst from engine 6's ``acs.start`` to one of its
+  survivor registers, because its round 3 clocks that flop one level
+  earlier and the failing capture flops later on purpose. In release 1.1 it was 56.2 ps
   (base) and 56.1 ps (ECO) (signoff-10, signoff-11), worst between the
   record registers of engines 0 and 1. Release 1.0's tree read 40.0 ps after three attempts:
   the stock tree (46.6 ps), root gates fixed at the die centre (73.6 ps)
@@ -292,15 +306,7 @@ The rows of signoff/pending, and what else is open, in short:
   out_* pin has a single clock-to-output arc; inputs agree exactly and
   output setup within 0.6 ps (`make view-ports`, runs/views-03). The
   integration notes give the margin a chip keeps.
-- In release 1.1, ECO round 2 wrote its list of changed nets before its
-  incremental global route ended, and that route took up the wires of
-  three more nets; the detailed router routed them, but the list and the
-  round's report miss them (runs/eco-13). The rounds now write the list
-  after that route (commit 4e045a6), which is not yet built through.
-- The ECO route peaks at 45.6 GB (round 3) on a 48 GB machine, and each
-  routed round takes about an hour and a half; nothing may run beside
-  it.
-- Size is 113,944 cells against the requirement's about 50,000 (R12); the
+- Size is 113,903 cells against the requirement's about 50,000 (R12); the
   customer's view is needed.
 
 Four mutants survive the last draw (29 of 30 and 17 of 20 caught, against

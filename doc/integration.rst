@@ -335,44 +335,45 @@ minimum and maximum clock-tree-path arcs, against which the chip balances
 its tree. ``make views`` prints these figures for each revision from its
 Liberty views (scripts/view_figures.py, which also fails if an input
 lacks its setup or hold arc or a clock-to-output delay does not fall from
-SS to TT to FF). The views of release 1.1 (runs/views-03) give (ps, over
-all ports of each group; base ``mlsd`` from route-05, ECO ``mlsd_eco``
-after round 3 of eco-14):
+SS to TT to FF). The views of release 1.2 (runs/views-04) give (ps, over
+all ports of each group; base ``mlsd`` from route-08, ECO ``mlsd_eco``
+after round 3 of eco-16):
 
 ================================ ============== ============== ==============
 figure, ``mlsd``                 SS             TT             FF
 ================================ ============== ============== ==============
-clk insertion, min to max        216 to 372     169 to 283     142 to 241
-clk to ``out_*``, 4 fF load      414 to 492     309 to 360     251 to 286
-``in_*`` setup                   -171 to -125   -144 to -123   -132 to -119
-``in_*`` hold                    158 to 198     143 to 165     133 to 153
-pclk to APB outputs, 10 fF load  202 to 226     148 to 163     117 to 129
+clk insertion, min to max        199 to 362     155 to 280     130 to 238
+clk to ``out_*``, 4 fF load      414 to 504     311 to 370     254 to 294
+``in_*`` setup                   -145 to -108   -129 to -111   -121 to -109
+``in_*`` hold                    142 to 171     131 to 148     124 to 142
+pclk to APB outputs, 10 fF load  195 to 250     142 to 179     112 to 137
 ================================ ============== ============== ==============
 
 ================================ ============== ============== ==============
 figure, ``mlsd_eco``             SS             TT             FF
 ================================ ============== ============== ==============
-clk insertion, min to max        215 to 373     169 to 282     142 to 240
-clk to ``out_*``, 4 fF load      415 to 492     310 to 360     252 to 287
-``in_*`` setup                   -170 to -124   -143 to -122   -131 to -118
-``in_*`` hold                    156 to 197     141 to 164     132 to 152
-pclk to APB outputs, 10 fF load  202 to 226     148 to 163     117 to 129
+clk insertion, min to max        199 to 375     155 to 282     130 to 238
+clk to ``out_*``, 4 fF load      414 to 505     312 to 370     254 to 294
+``in_*`` setup                   -145 to -108   -129 to -111   -121 to -109
+``in_*`` hold                    142 to 171     131 to 148     124 to 142
+pclk to APB outputs, 10 fF load  195 to 250     142 to 179     112 to 137
 ================================ ============== ============== ==============
 
-The two revisions' views lie within 2 ps of each other. Against release
-1.0's views (views-02), the outputs come about 30 ps earlier at SS and the
-latest register clock 9 ps earlier, so a chip tree balanced to release
-1.0 is balanced again. The chip balances its tree against the revision
-that it uses.
+The two revisions' views lie within 2 ps of each other but the latest
+register clock, which round 3's delayed flops make 13 ps later in the ECO.
+Against release 1.1's views (views-03), the latest clock-to-output at SS
+is 12 ps later and the APB outputs up to 24 ps later, so a chip timed to
+release 1.1's views is timed again. The chip balances its tree against
+the revision that it uses.
 
 ``make view-ports`` times every in_* and out_* bit of both revisions
 twice, as the Liberty view and as the netlist with the SPEF, under the
-same port constraints, and prints the differences (runs/views-03). The
+same port constraints, and prints the differences (runs/views-04). The
 inputs' setup and hold arcs reproduce the netlist exactly and the
-outputs' setup within 0.6 ps, but the outputs' hold is optimistic: each
+outputs' setup within 0.5 ps, but the outputs' hold is optimistic: each
 out_* pin has one clock-to-output arc with no separate minimum, so the
-view gives a clock-to-output for hold 15 to 18 ps later than the netlist
-at SS and 7 to 10 ps later at FF. A chip that times hold at the out_*
+view gives a clock-to-output for hold 15 to 17 ps later than the netlist
+at SS and 7 to 9 ps later at FF. A chip that times hold at the out_*
 pins from the views keeps 10 ps of margin there at FF (18 ps at SS), or
 times those paths from the netlist and SPEF.
 

@@ -5,7 +5,7 @@ Release 1.2 of the MLSD block mends two faults of release 1.1 in the
 pclk domain's handling of ``presetn`` and lays out both revisions again
 from the mended RTL. No functional ECO is made on the release 1.1
 databases. Both revisions read SIGNOFF PASS (runs/signoff-14,
-signoff-15); the ``--release`` runs are in runs/release-1.2.
+signoff-15), also under the release bars (runs/release-1.2).
 
 What changes from release 1.1
 -----------------------------
@@ -65,7 +65,7 @@ ECO ``mlsd_eco``, 941 ps   rounds 1 and 3: 94 capture flops clocked later,
 ``signoff run`` on the     SIGNOFF PASS; 2,252 cells changed by the goal's
 ECO (runs/signoff-15)      formula; own checks pass but the local skew on
                            clk (60.1 ps, pending row)
-``--release``              base SIGNOFF PASS; ECO in runs/release-1.2
+``--release``              SIGNOFF PASS for both
 (runs/release-1.2)
 views (runs/views-04)      both revisions
 ========================== ======================================================

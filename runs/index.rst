@@ -85,4 +85,6 @@ signoff-14  sign-off          +5.2 ps    0.0 ps     8.8    0         0     129,6
 eco-15      ECO round 2 route -35.0 ps   --         5.9    --        447   --        2 DRT-1231 stops; not built
 eco-16      ECO round 3 route +2.1 ps    0.0 ps     8.2    --        7     --        box route: 1 net each, 25 min
 signoff-15  sign-off, ECO     +2.1 ps    0.0 ps     8.2    0         0     124,796   1.2 ECO: SIGNOFF PASS
+views-04    hand-off views    --         --         --     --        --    --        release 1.2 views built
+release-1.2 --release         +5.2 ps    0.0 ps     8.8    0         0     129,620   release 1.2: both PASS
 =========== ================= ========== ========== ====== ========= ===== ========= ============================

@@ -28,8 +28,8 @@ rounds 1 and 3 on that database (eco-15, eco-16), made by `make
 eco-signoff`, and reads SIGNOFF PASS with setup +2.1 ps and hold +8.2 ps
 and 2,252 cells changed by the goal's formula (signoff-15). Neither has
 a DRC error or a router-rule marker in the sign-off. `signoff run
---release` reads SIGNOFF PASS for the base; the ECO's --release run is
-in runs/release-1.2. The own checks pass in both but the local skew on
+--release` reads SIGNOFF PASS for both (runs/release-1.2), and the views
+of both were built from the same databases (runs/views-04). The own checks pass in both but the local skew on
 clk, 35.2 ps against under 30 ps, which stands in signoff/pending. The
 base's sign-off is signoff-14, made on the same database before the ECO
 flow changed; `make signoff` over both revisions in one command was not
@@ -77,7 +77,7 @@ are in doc/release-1.1.rst and release 1.0's in doc/release-1.0.rst.
 | target | limit | base `mlsd` (980 ps) | ECO `mlsd_eco` (941 ps) |
 |---|---|---|---|
 | verdict of `signoff run` (signoff-14, signoff-15) | SIGNOFF PASS | PASS | PASS |
-| verdict of `signoff run --release` (release-1.2) | SIGNOFF PASS | PASS | see runs/release-1.2 |
+| verdict of `signoff run --release` (release-1.2) | SIGNOFF PASS | PASS | PASS |
 | clk setup at SS | no negative slack | +5.2 ps | +2.1 ps |
 | hold at FF | no negative slack | +8.8 ps | +8.2 ps |
 | pclk, 5 ns | met | met | met |
@@ -98,7 +98,7 @@ are in doc/release-1.1.rst and release 1.0's in doc/release-1.0.rst.
 | static IR drop | 3% per rail | 1.49% VDD, 1.37% VSS | 1.54% VDD, 1.41% VSS |
 | power on the workload, TT | stated | 172.1 mW (banks 100.0 mW) | 178.4 mW (banks 103.1 mW) |
 | RTL against the netlist | rtl check passes | passes | passes |
-| views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC | see runs/views-04 | see runs/views-04 |
+| views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC | built (views-04), Liberty arcs checked | built (views-04), Liberty arcs checked |
 
 The measured size is 2.3 times the plan's estimate. The specification
 ("Sizes, floorplan and clocking") gives the count by unit and the reason,
@@ -301,10 +301,10 @@ The rows of signoff/pending, and what else is open, in short:
   misjudges their wires. That change was taken out again; the next
   attempt balances the branches on the routed parasitics by Vt swaps of
   their clock cells.
-- The Liberty views' output hold is optimistic by up to 17.9 ps at SS
-  and 9.9 ps at FF against the netlist with its parasitics, since each
+- The Liberty views' output hold is optimistic by up to 17.3 ps at SS
+  and 8.7 ps at FF against the netlist with its parasitics, since each
   out_* pin has a single clock-to-output arc; inputs agree exactly and
-  output setup within 0.6 ps (`make view-ports`, runs/views-03). The
+  output setup within 0.5 ps (`make view-ports`, runs/views-04). The
   integration notes give the margin a chip keeps.
 - Size is 113,903 cells against the requirement's about 50,000 (R12); the
   customer's view is needed.

@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 of the MLSD block mends two faults of release 1.1 in the
+Release 1.2 of the MLSD block is commit 1234e2b. It mends two faults of release 1.1 in the
 pclk domain's handling of ``presetn`` and lays out both revisions again
 from the mended RTL. No functional ECO is made on the release 1.1
 databases. Both revisions read SIGNOFF PASS (runs/signoff-14,

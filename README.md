@@ -17,7 +17,7 @@ flow/unit_picture.py: samples enter on the west edge, go through the
 sample banks to the ten engines, the event search and reliability
 stages, and leave through the decision banks on the east edge.
 
-Release 1.2 (doc/release-1.2.rst) mends two pclk-reset faults of release
+Release 1.2 is commit 1234e2b (doc/release-1.2.rst). It mends two pclk-reset faults of release
 1.1 in the RTL (runs/rtl-02, and the specification under "RTL freeze")
 and lays out both revisions again from that RTL, with no functional ECO
 on the release 1.1 databases. The base (`mlsd`, 980 ps) was built by one
